@@ -8,7 +8,7 @@ PARTITION := tile_renderer
 TOP := manuka_rast
 
 .PHONY: synth floorplan pdn place views ci-flow check-place \
-	$(foreach level,$(PARTITION) $(TOP),synth-$(level) floorplan-$(level) pdn-$(level) gpl-$(level) place-$(level) check-$(level))
+	$(foreach level,$(PARTITION) $(TOP),synth-$(level) floorplan-$(level) pdn-$(level) gpl-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) check-$(level))
 
 # Sources of a level, from its design description
 DESIGNS ?= designs
@@ -53,13 +53,39 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_gpl.odb flow/place.tcl flow/%.tcl $(flow_co
 		-rd lefs="$(image_lefs) $(if $(filter $(TOP),$*),$(abspath $(BUILD)/$(PARTITION)/views/$(PARTITION).lef))" \
 		-rd image=$(BUILD)/$*/3_place.png -rd width=600,3_place_image)
 
+# Clock trees with setup and hold repair at the slow and fast corners
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/scan.tcl flow/report.tcl flow/%.tcl constraints/%.sdc $(flow_common)
+	$(call run_stage,$*,FLOW_CORNERS="ss ff" $(OPENROAD) flow/cts.tcl,4_cts)
+
+# Global routing with repair, detailed routing with fillers, the final
+# database with its netlist, DEF and extracted timing, and the GDS
+$(BUILD)/%/5_grt.odb: $(BUILD)/%/4_cts.odb flow/grt.tcl flow/report.tcl flow/%.tcl constraints/%.sdc $(flow_common)
+	$(call run_stage,$*,FLOW_CORNERS="ss ff" $(OPENROAD) flow/grt.tcl,5_grt)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
+	$(call run_stage,$*,$(OPENROAD) flow/route.tcl,5_route)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl flow/report.tcl constraints/%.sdc $(flow_common)
+	$(call run_stage,$*,FLOW_CORNERS="ss ff" $(OPENROAD) flow/final.tcl,6_final)
+	$(call run_stage,$*,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/$*/6_final.def \
+		-rd lefs="$(image_lefs) $(if $(filter $(TOP),$*),$(abspath $(BUILD)/$(PARTITION)/views/$(PARTITION).lef))" \
+		-rd image=$(BUILD)/$*/6_final.png -rd width=800,6_final_image)
+
+kit_gds := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py
+	$(call run_stage,$*,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/6_final.def -rd design=$* \
+		-rd lefs="$(image_lefs) $(if $(filter $(TOP),$*),$(abspath $(BUILD)/$(PARTITION)/views/$(PARTITION).lef))" \
+		-rd gds_files="$(kit_gds) $(if $(filter $(TOP),$*),$(abspath $(BUILD)/$(PARTITION)/6_final.gds))" \
+		-rd out_file=$(BUILD)/$*/6_final.gds,6_final_gds)
+$(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(PARTITION)/6_final.gds
+
 # The top reads the partition's abstract and timing views
 $(BUILD)/$(TOP)/2_floorplan.odb: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 $(BUILD)/$(TOP)/2_floorplan.odb: $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib
 
 # Partition views from its latest layout, the timing models one corner a
 # session and from constraints without port drivers
-VIEW_SOURCE ?= 3_place
+VIEW_SOURCE ?= 6_final
 
 $(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/$(VIEW_SOURCE).odb flow/views.tcl
 	$(call run_stage,$(PARTITION),FLOW_VIEW=lef FLOW_VIEW_DB=$< $(OPENROAD) flow/views.tcl,views_lef)
@@ -74,7 +100,11 @@ $(foreach level,$(PARTITION) $(TOP),\
 	$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb)\
 	$(eval pdn-$(level): $(BUILD)/$(level)/2_pdn.odb)\
 	$(eval gpl-$(level): $(BUILD)/$(level)/3_gpl.odb)\
-	$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
+	$(eval place-$(level): $(BUILD)/$(level)/3_place.odb)\
+	$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb)\
+	$(eval grt-$(level): $(BUILD)/$(level)/5_grt.odb)\
+	$(eval route-$(level): $(BUILD)/$(level)/5_route.odb)\
+	$(eval final-$(level): $(BUILD)/$(level)/6_final.gds))
 
 synth: synth-$(PARTITION) synth-$(TOP)
 floorplan: floorplan-$(PARTITION) floorplan-$(TOP)

@@ -46,3 +46,27 @@ proc read_constraints {} {
     }
   }
 }
+
+# The repair stages time every mode at once: the test controls that the
+# mode's case analysis holds are left free, so that shift paths (scan
+# inputs) and BIST paths get setup and hold repair beside the functional
+# ones. Sign-off times each mode on its own.
+proc free_test_controls {} {
+  foreach port {test_mode scan_en mbist_en} {
+    if {[llength [get_ports -quiet $port]]} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
+# Clock wires are estimated on M5, where the tree is routed, in place of
+# the platform's average clock resistance
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# The kit's hold buffers (HB*xp67) fall under the drive patterns kept
+# from repair; hold repair may use them
+proc free_hold_buffers {} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+}

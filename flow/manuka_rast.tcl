@@ -52,3 +52,25 @@ set bump_pitch 50.0
 # Placement
 set place_density 0.60
 set setup_margin 0
+
+# Clock tree. Leaf clusters stay small, so that the clock pins' slew stays
+# within the sign-off limit of 60 ps at the typical corner. Hold is
+# repaired with a margin for the fast corner's minimum RC, which the
+# placement estimate does not see.
+set clock_ports {clk ctl_clk}
+set clock_buffer_drives {4 8 12}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 15
+
+# Clocks balanced against another clock's registers by delay buffers at
+# their root, each pair a clock and its reference
+set balanced_clocks {ctl_clk clk}
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 10
+set balance_limit 30
+
+# Global routing: a quarter of each layer's tracks held back, as the
+# platform does
+set grt_adjustment 0.25
+set grt_layer_adjustments {}

@@ -2,6 +2,7 @@
 source flow/load.tcl
 read_db $out/3_gpl.odb
 read_constraints
+free_test_controls
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

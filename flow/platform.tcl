@@ -59,3 +59,7 @@ set buffer_cell BUFx2_ASAP7_75t_L
 set scan_master_prefix SDFH
 set flop_master_pattern {DFFHQNx*}
 set lockup_master DLLx1_ASAP7_75t_L
+
+# Filler cells, decaps first, from the first threshold flavour
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

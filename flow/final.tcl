@@ -1,0 +1,21 @@
+# Final database, netlist and DEF, with timing read on extracted
+# parasitics at the slow and fast corners, one SPEF a corner
+source flow/load.tcl
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+free_test_controls
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [concat $filler_cells $tap_master] $out/6_final.v
+
+# The kit has one set of extraction rules; each corner reads the same SPEF
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/6_final.spef
+}
+source flow/report.tcl
+puts "final: extracted, test controls free"
+report_stage 6_final ""

@@ -1,0 +1,41 @@
+# Global routing, then repair with the global routes' parasitics
+source flow/load.tcl
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+free_test_controls
+free_hold_buffers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $grt_adjustment
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_report_file $out/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair with the routes' parasitics; each round's moved and new cells
+# are routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_grt_congestion_timing.rpt
+check_placement -verbose
+global_connect
+write_db $out/5_grt.odb
+
+# Reports
+source flow/report.tcl
+puts "grt: after repair"
+report_stage 5_grt -global_routing
