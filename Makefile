@@ -45,8 +45,8 @@ coverage:
 
 include flow/flow.mk
 
-ci: model-test check-cases unit bench mutants early ci-flow
-	@echo "ci: 7 passed, 0 failed"
+ci: model-test check-cases unit bench mutants coverage early ci-flow
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

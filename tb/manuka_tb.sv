@@ -1178,6 +1178,9 @@ module manuka_tb;
     send_all();
     check_end();
     wait_cycles(200);
+
+    // A partition whose clock keeps running without a tile sends the same
+    // pixels, so only the power figures of this window can show it.
     start = $realtime;
     for (int i = 0; i < 2000; i++) begin
       @(posedge clk);
@@ -1275,8 +1278,16 @@ module manuka_tb;
     write_register(ADDR_STATUS, 32'h1);
     expect_register(ADDR_STATUS, 32'h0, 32'hF);
 
-    // List overflow, with BUSY while the band is in flight
-    send_band(1);
+    // List overflow, with BUSY while the band streams into the second bank
+    // and nothing else is in flight, and again once it has been sent
+    start_band(1);
+    while (band_taken[1] < 50) begin
+      @(negedge clk);
+    end
+    expect_register(ADDR_STATUS, 32'h4, 32'hF);
+    while (stream_busy) begin
+      @(negedge clk);
+    end
     wait_cycles(100);
     read_register(ADDR_STATUS, data);
     if (!data[2]) begin
@@ -1298,6 +1309,9 @@ module manuka_tb;
     check_end();
   endtask
 
+  // A record's tile range depends only on values that hold through the
+  // projection's last stage, so the cycle of that stage in which it is
+  // registered cannot change a pixel.
   task automatic run_cull();
     int lanes;
     initial_reset();
@@ -1496,6 +1510,11 @@ module manuka_tb;
       end
     end
     $display("NOTE mbist_done after %0d cycles", edges);
+
+    // mbist_done waits for every controller, so one controller that ends
+    // early (its down elements run upward, say) does not show here. Nor does
+    // a fail flag that is not cleared between runs, because fault-free SRAMs
+    // never set one.
     if (edges < BIST_CYCLES) begin
       error($sformatf("mbist_done after only %0d cycles", edges));
     end

@@ -17,6 +17,7 @@ sys.path.insert(0, str(ROOT / "tests"))
 
 from manuka.band import render_stream  # noqa: E402
 from manuka.formats import Config, unpack_record  # noqa: E402
+from manuka.ifloat import if_to_fix  # noqa: E402
 from manuka.project import project, project_trace  # noqa: E402
 
 import scenes  # noqa: E402
@@ -80,8 +81,8 @@ EPISODE_CONFIGS = (
 # Kinds of the random-start episodes of the resets run, in the bench's order
 EPISODE_KINDS = ("core", "ctl", "both", "core")
 SWEEP_PHASES = 6
-CFG_1 = Config(fx=0x1C00, fy=0x2400, cx=0x1300, cy=0x0F80, znear=0x0040, bg=0x102030, tmin=0x100)
-CFG_2 = Config(fx=0x2600, fy=0x1A00, cx=0x1500, cy=0x0E80, znear=0x0010, bg=0xC08040, tmin=0x001)
+CFG_1 = Config(fx=0x1C3F, fy=0x247E, cx=0x1300, cy=0x0F80, znear=0x0040, bg=0x102030, tmin=0x100)
+CFG_2 = Config(fx=0x25E9, fy=0x1A00, cx=0x1500, cy=0x0E80, znear=0x0010, bg=0xC08040, tmin=0x001)
 CFG_3 = Config(znear=0x0100, bg=0x00FF00, tmin=0x040)
 
 
@@ -308,13 +309,35 @@ def kept_cases(cfg: Config, row: int) -> list:
     ]
 
 
-# Two splats at the edges of the arithmetic, found by search for the reset
+# Three splats at the edges of the arithmetic, found by search for the reset
 # intrinsics and row 7: a negative dilated variance that leaves a half extent
-# of 0, and a conic whose clamped mantissas make Q negative near the splat.
+# of 0, a conic whose clamped mantissas make Q negative near the splat, and a
+# correlation just beyond one that the dilation keeps, whose b clamps at 2047.
 THIN_SPLAT = {"x": 0x34CD, "y": 0xBB80, "z": 0x4400, "s_xx": 0x8132, "s_yy": 0x068E,
               "s_zz": 0x0011}
 SADDLE_SPLAT = {"x": 0x3652, "y": 0xBB6B, "z": 0x43EA, "s_xx": 0x1E4E, "s_xy": 0xA438,
                 "s_yy": 0x29A4, "s_zz": 0x041B}
+CLAMPED_SPLAT = {"x": 0x3652, "y": 0xBB6B, "z": 0x43EA, "s_xx": 0x102A, "s_xy": 0x922A,
+                 "s_yy": 0x147E, "s_zz": 0x0B1A}
+
+
+# Splats whose y extent ends exactly on the top or the bottom edge of row 7
+# (kept), and one eighth of a pixel beyond it (culled). Their variances have
+# no exact square root, so the half extent rests on the root's last bits.
+EDGE_SPLATS = [
+    ({"x": 0x211F, "y": y, "z": 0x4000, "s_xx": 0x1419, "s_yy": s_yy}, edge, kept)
+    for s_yy, codes in ((0x0CE5, (0xB86B, 0xB86C, 0xB62B, 0xB629)),
+                        (0x10FA, (0xB898, 0xB899, 0xB5D1, 0xB5CF)))
+    for y, edge, kept in zip(codes, ("top", "top", "bottom", "bottom"), (True, False, True, False))
+]
+
+
+def edge_distance(fields: dict, row: int, edge: str) -> int:
+    """How far, in 1/8 px, the splat's y extent reaches past the band's edge."""
+    t = project_trace(raw_gaussian(fields), row, Config())
+    if edge == "top":
+        return t["mean_y"] + t["wy"] - 128 * row
+    return 128 * row + 127 - (t["mean_y"] - t["wy"])
 
 
 def negative_q(record: int, row: int) -> bool:
@@ -334,17 +357,24 @@ def run_cull(rng):
     thin = project_trace(raw_gaussian(THIN_SPLAT), 7, Config())
     assert "record" in thin and thin["wx"] == 0
     assert negative_q(project(raw_gaussian(SADDLE_SPLAT), 7, Config()), 7)
+    clamped = project_trace(raw_gaussian(CLAMPED_SPLAT), 7, Config())
+    assert if_to_fix(clamped["CB"], clamped["E"] + 11) > 2047 and clamped["conic_b"] == 2047
+    for fields, edge, kept in EDGE_SPLATS:
+        assert edge_distance(fields, 7, edge) == (0 if kept else -1), (fields, edge)
     bands = []
     for row in (7, 31):
         band = Band(row, keyframe=(row == 31))
         cfg = band.config
-        cases = [(fields, False) for fields in cull_cases(cfg, row)]
-        cases += [(fields, True) for fields in kept_cases(cfg, row)]
+        cases = [(fields, False, 120) for fields in cull_cases(cfg, row)]
+        cases += [(fields, True, 120) for fields in kept_cases(cfg, row)]
         if row == 7:
-            cases += [(THIN_SPLAT, True), (SADDLE_SPLAT, True)]
+            cases += [(fields, True, 120) for fields in (THIN_SPLAT, SADDLE_SPLAT, CLAMPED_SPLAT)]
+            # Full opacity, so that the faint edge of a kept splat still shows
+            cases += [(fields, kept, 255) for fields, _, kept in EDGE_SPLATS]
         rng.shuffle(cases)
-        for fields, expect_kept in cases:
-            tdata = raw_gaussian(fields, opac=rng.randint(120, 250), color=scenes.random_color(rng))
+        for fields, expect_kept, lowest in cases:
+            tdata = raw_gaussian(fields, opac=rng.randint(lowest, max(lowest, 250)),
+                                 color=scenes.random_color(rng))
             kept = scenes.tile_range(tdata, row, cfg) is not None
             assert kept == expect_kept, (row, fields, kept)
             band.add(tdata)
