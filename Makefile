@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 4
 BUILD := build
 
-.PHONY: all ci model-test cases check-cases unit bench early mutants coverage signoff clean
+.PHONY: all ci model-test cases check-cases unit bench early mutants coverage signoff check-bumps clean
 
 all: ci
 
@@ -44,6 +44,27 @@ coverage:
 	signoff run signoff/manuka_rast.toml --only coverage -j $(JOBS) --out $(BUILD)/signoff/manuka_rast.coverage
 
 include flow/flow.mk
+include checks/checks.mk
+
+# The top's bump feed points, from its power grid stage; the committed copy
+# has to match the grid that sign-off reads
+signoff/manuka_rast.bumps.toml: $(BUILD)/manuka_rast/2_pdn.odb flow/bump_sources.py
+	$(PYTHON) flow/bump_sources.py $(BUILD)/manuka_rast/bumps.txt $@
+
+check-bumps: $(BUILD)/manuka_rast/2_pdn.odb
+	$(PYTHON) flow/bump_sources.py $(BUILD)/manuka_rast/bumps.txt $(BUILD)/manuka_rast/bumps.toml
+	diff -q signoff/manuka_rast.bumps.toml $(BUILD)/manuka_rast/bumps.toml
+
+# Both levels from a clean checkout to GDS, sign-off in full at each level,
+# then the project's own checks. Every step runs; the target fails if any
+# of them did.
+signoff:
+	$(MAKE) final-tile_renderer views final-manuka_rast check-bumps
+	status=0; \
+	signoff run signoff/tile_renderer.toml -j $(JOBS) --out $(BUILD)/signoff/tile_renderer || status=1; \
+	signoff run signoff/manuka_rast.toml -j $(JOBS) --out $(BUILD)/signoff/manuka_rast || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 ci: model-test check-cases unit bench mutants coverage early ci-flow
 	@echo "ci: 8 passed, 0 failed"

@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_constraints
 free_test_controls
 
+# Fillers, decaps first, in each threshold flavour's rows
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [concat $filler_cells $tap_master] $out/6_final.v

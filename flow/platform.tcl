@@ -60,6 +60,11 @@ set scan_master_prefix SDFH
 set flop_master_pattern {DFFHQNx*}
 set lockup_master DLLx1_ASAP7_75t_L
 
-# Filler cells, decaps first, from the first threshold flavour
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler cells, decaps first, in each threshold flavour, since a gap
+# takes the implant of the cells beside it
+set filler_cells {}
+foreach vt $vt_flavours {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${master}_ASAP7_75t_$vt
+  }
+}

@@ -1,5 +1,5 @@
 # Top manuka_rast: sign-off configuration
-include = "signoff/manuka_rast.limits.toml"
+include = ["signoff/manuka_rast.limits.toml", "signoff/manuka_rast.bumps.toml"]
 design = "designs/manuka_rast.json"
 patience = 6
 related_clocks = [["clk", "ctl_clk"]]
@@ -13,7 +13,7 @@ gds = "build/manuka_rast/6_final.gds"
 name = "tile_renderer"
 lef = "build/tile_renderer/views/tile_renderer.lef"
 gds = "build/tile_renderer/6_final.gds"
-lib = { slow = "build/tile_renderer/views/tile_renderer_slow.lib", fast = "build/tile_renderer/views/tile_renderer_fast.lib", typical = "build/tile_renderer/views/tile_renderer_typical.lib" }
+lib = { slow = "build/tile_renderer/views/tile_renderer_ss.lib", fast = "build/tile_renderer/views/tile_renderer_ff.lib", typical = "build/tile_renderer/views/tile_renderer_tt.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
