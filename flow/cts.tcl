@@ -47,6 +47,7 @@ proc is_clock_gate {inst} {
 # 1. Roots. A cell that a clock port drives and that drives a clock net
 # (the test clock selection at the top) goes next to the port; each root
 # clock gate goes next to what drives its clock input.
+set root_cells {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -57,6 +58,7 @@ foreach port $clock_ports {
     if {![[$inst getMaster] isBlock] && ![is_clock_gate $inst] && [[$inst getMaster] getType] eq "CORE"
         && ![string match *DFF* [[$inst getMaster] getName]] && ![string match *SDF* [[$inst getMaster] getName]]} {
       move_to $inst [source_point [$bterm getNet]]
+      dict set root_cells $port $inst
     }
   }
 }
@@ -155,7 +157,7 @@ proc mean_latency {clock} {
 }
 foreach {clock reference} $balanced_clocks {
   set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-  set root_net [[$block findBTerm $port] getNet]
+  set root_cell [dict get $root_cells $port]
   set target [mean_latency $reference]
   for {set step 0} {$step < $balance_limit} {incr step} {
     set mean [mean_latency $clock]
@@ -164,15 +166,10 @@ foreach {clock reference} $balanced_clocks {
       break
     }
     # The buffer goes after the root cell that the clock's port drives
-    set root_cell [[lindex [[$root_net getITerms] 0] getInst]
-    set output_net ""
-    foreach iterm [$root_cell getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output_net [[$iterm getNet] getName]
-      }
-    }
+    set output_pin [get_pins -of_objects [get_cells [$root_cell getName]] -filter "direction == output"]
+    set output_net [get_nets -of_objects $output_pin]
     set point [center [$root_cell getBBox]]
-    insert_buffer -buffer_cell $balance_buffer -net [get_nets $output_net] -buffer_name balance_${clock}_$step \
+    insert_buffer -buffer_cell $balance_buffer -net $output_net -buffer_name balance_${clock}_$step \
       -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
     estimate_parasitics -placement
   }

@@ -110,3 +110,14 @@ routing, so they are not measured yet.
      - 43,465 placed, taps included
      - --
      - 69%
+   * - :doc:`first_full_pass`
+     - tile_renderer
+     - GDS, full sign-off
+     - +20.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,653
+     - 55%

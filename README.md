@@ -11,9 +11,10 @@ east and holds the AXI4-Lite configuration registers.
 
 ![partition after placement](runs/tile_renderer_place.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement stand at full size; clock trees, routing, GDS and the full sign-off
-run come next. The table below names the run behind each figure.
+The design is **not signed off**. The partition `tile_renderer` has been
+taken to GDS and through the full sign-off run (26 checks pass; mutants and
+the run record are open). The top has not been routed yet. The table below
+names the run behind each figure.
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ level yet.
 |---|---|---|---|---|
 | testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | `signoff --only design,bench` |
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,490 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | -- | 86.7% / 85.0% (7 survivors listed) | `signoff --only mutants` |
-| coverage, lines / branches | 90% / 90% | -- | 99.5% / 99.0% | `signoff --only coverage` |
+| mutants caught, all / control | 85% / 70% | 83.3% / 80.0% (5 survivors) | 93.3% / 90.0% (4 survivors) | full run / `signoff --only mutants` (bench of 314019a) |
+| coverage, lines / branches | 90% / 90% | pass | 99.5% / 99.1% | `signoff --only coverage` (in CI) |
 | no unknown control output after reset | none | -- | none | `tests/xcheck/run.sh` |
 | cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,873 | 38,751 of its own (over the ceiling) | `make synth` |
 | outline | 2:1 | 95.31 x 190.62 um | 497.88 x 248.94 um | `make floorplan` |
@@ -37,13 +38,31 @@ level yet.
 | placed setup WNS / TNS | within -47 ps at this stage | +4.7 / 0 ps | -14.1 / -14.1 ps | `make place` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `make place` |
 | scan chain length | at most 400 | 256 to 257 (16 chains) | 340 to 341 (20 chains) | `make place` |
-| sign-off timing, power, IR, DRC, LVS | SIGNOFF PASS | not run | not run | -- |
+| sign-off timing, power, IR, DRC, LVS | SIGNOFF PASS | FAIL: 26 checks pass, mutants and record open; setup +20.5 ps, hold +5.8 ps, DRC 0, IR 0.24%, 38.7 mW | not run | `runs/first_full_pass.rst` (flow of cff0afd) |
 | idle and one-partition power ratios | 15% and 40% | not measured | not measured | -- |
 
 ## Open items
 
-- The clock trees, routing, GDS and the full sign-off at both levels are
-  not built yet, so no level is signed off.
+- The partition is routed (0 violations) with its GDS, and its full sign-off
+  run fails only on mutants (83.3% against 85% at the partition's own level)
+  and on the missing row in `runs/signoff.csv`; both stand in
+  `signoff/pending`.
+- The top is not routed. Its clock tree is 700 to 800 ps deep: the gated
+  trees of proj and dispatch span the whole north strip, and the tree
+  builder balances the top's registers against the partitions' insertion
+  delay of 294 ps with 22 delay buffers. `ctl_clk`'s own tree is 137 ps
+  deep, so the flow balances it against `clk` with delay buffers at its
+  root. That step stopped on a script error in the last run and has been
+  fixed since, but it has not run again. No top check after the bench has
+  run on a layout.
+- The flow's stage scripts past placement (`flow/cts.tcl`, `grt.tcl`,
+  `route.tcl`, `final.tcl`, `gds.py`) have run on the partition only.
+  `make signoff` runs both levels, sign-off and the own checks, and has
+  not run from a clean checkout yet.
+- The SRAM clock pins hang on the nearest leaf net and reach 70 to 90 ps
+  after the registers of their unit, which costs hold buffers.
+- The layout picture of the final partition shows rows full of fillers,
+  not the wiring.
 - The top's own logic synthesizes to 38,751 cells against the plan's 18,000
   and the specification's ceiling of 36,000. The projection unit alone is
   about 25,000 cells: 26 full-precision products a Gaussian at an
