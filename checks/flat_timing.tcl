@@ -2,7 +2,7 @@
 #
 # Run from the project's root as "sta -no_init -exit checks/flat_timing.tcl"
 # with FLAT_TOP_NETLIST, FLAT_PARTITION_NETLIST, FLAT_TOP_SPEF and
-# FLAT_PARTITION_SPEF set; in a SPEF path, {corner} stands for SS or FF.
+# FLAT_PARTITION_SPEF set; in a SPEF path, {CORNER} stands for SS or FF.
 # Without FLAT_MODE the script starts one sta session for each mode and
 # corner, because several corners in one session mix generated clocks'
 # latencies, and it exits with 1 on a negative slack, a register that no
@@ -13,11 +13,25 @@ set corners {slow ss fast ff}
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/checks/flat_timing"}]
 
 proc spef_path {template corner} {
-  return [string map [list "{corner}" [string toupper $corner]] $template]
+  return [string map [list "{CORNER}" [string toupper $corner]] $template]
 }
 
 if {![info exists ::env(FLAT_MODE)]} {
   file mkdir $out
+  set missing {}
+  foreach {role corner} $corners {
+    foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PARTITION_NETLIST) \
+        [spef_path $::env(FLAT_TOP_SPEF) $corner] [spef_path $::env(FLAT_PARTITION_SPEF) $corner]] {
+      if {$file ne "" && ![file exists $file] && $file ni $missing} {
+        lappend missing $file
+        puts "flat_timing: FAIL no file $file"
+      }
+    }
+  }
+  if {[llength $missing]} {
+    exit 1
+  }
+
   set failures 0
   set rows {}
   foreach mode $modes {
@@ -54,11 +68,10 @@ if {![info exists ::env(FLAT_MODE)]} {
 
 # One session: one mode at one corner
 source flow/platform.tcl
+source checks/cell_views.tcl
 sta::set_thread_count 4
 set corner $::env(FLAT_CORNER)
-foreach lib [concat $cell_libs($corner) $macro_libs] {
-  read_liberty $lib
-}
+read_cell_views $corner $out/liberty
 read_verilog $::env(FLAT_PARTITION_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design manuka_rast
@@ -94,9 +107,10 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min
 set unclocked 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set instance [get_cells -of_objects $pin]
-  if {![string match *ICG* [get_property $instance ref_name]] && [llength [get_property $pin clocks]] == 0} {
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {([string match *DFF* $master] || [string match SDF* $master] || [string match fakeram* $master])
+      && [llength [get_property $pin clocks]] == 0} {
     incr unclocked
   }
 }

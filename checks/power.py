@@ -291,6 +291,11 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = []
 
+    # Every input, ahead of the long simulations
+    for path in (args.top_netlist, args.partition_netlist, args.top_spef, args.partition_spef):
+        if path is not None and not os.path.exists(path):
+            raise CheckError("no file %s" % path)
+
     design = netlist.Design(netlist.read_netlists([args.partition_netlist, args.top_netlist]),
                             netlist.model_outputs(netlist.kit_model_files() + simulate.SRAM_MODELS))
     masters = leaf_masters(design)

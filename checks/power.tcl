@@ -14,11 +14,8 @@ read_verilog $::env(POWER_PARTITION_NETLIST)
 read_verilog $::env(POWER_TOP_NETLIST)
 link_design manuka_rast
 
-set ::SIGNOFF_MODE func
-set ::clock_tree_built $::env(POWER_CLOCK_TREE_BUILT)
-read_sdc constraints/manuka_rast.sdc
-
-# Each SPEF with the hierarchy divider that its header names
+# Each SPEF with the hierarchy divider that its header names, ahead of
+# the constraints as in sign-off
 proc read_parasitics {file args} {
   set divider [lindex [regexp -inline -line {^\*DIVIDER\s+(\S)} [exec head -n 40 $file]] 1]
   if {$divider ne ""} {
@@ -36,6 +33,10 @@ if {$::env(POWER_PARTITION_SPEF) ne ""} {
     read_parasitics $::env(POWER_PARTITION_SPEF) -path $instance
   }
 }
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built $::env(POWER_CLOCK_TREE_BUILT)
+read_sdc constraints/manuka_rast.sdc
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation

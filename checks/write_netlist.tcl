@@ -19,5 +19,12 @@ foreach lib [split [expr {[info exists ::env(CHECKS_BLOCK_LIBS)] ? $::env(CHECKS
     read_liberty $lib
   }
 }
+
+# The constraints tell clock nets from signal nets, whose wires differ.
+# Clock wires are estimated on M5, where the trees are routed, as the flow
+# does.
+set ::SIGNOFF_MODE func
+read_sdc constraints/[[ord::get_db_block] getName].sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $::env(CHECKS_SPEF)
