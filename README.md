@@ -59,6 +59,13 @@ level yet.
   `route.tcl`, `final.tcl`, `gds.py`) have run on the partition only.
   `make signoff` runs both levels, sign-off and the own checks, and has
   not run from a clean checkout yet.
+- The project's own clock-slew check (`make checks-slew`, every pin of the
+  tree at every corner) fails on the routed partition: 87.4 ps at SS,
+  68.7 ps at TT and 60.5 ps at FF against 60 ps. The `clk` port wires
+  straight to a root buffer far from the pin. Sign-off, which reads the
+  register clock pins at TT only, passes it at 59.3 ps. On the placed
+  netlists, flat timing in shift mode now times the registers behind the
+  clock gates and misses hold by 10.5 ps at the fast corner.
 - The SRAM clock pins hang on the nearest leaf net and reach 70 to 90 ps
   after the registers of their unit, which costs hold buffers.
 - The layout picture of the final partition shows rows full of fillers,
