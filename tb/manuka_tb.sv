@@ -22,6 +22,7 @@ module manuka_tb;
   localparam int CORE_RESET_LAG = 10;
   localparam int CTL_RESET_LAG = 5;
 
+  localparam int PARTITIONS = 4;
   localparam int BIST_CYCLES = 5120;
   localparam int BIST_SLACK = 64;
   localparam int AXIL_TIMEOUT = 64;
@@ -236,6 +237,10 @@ module manuka_tb;
     return int'(band_memory[band + 1][200:192]);
   endfunction
 
+  function automatic bit band_early(input int band);
+    return band_memory[band + 1][201];
+  endfunction
+
   // Register value that the band's configuration needs, by register index 2 to 8
   function automatic logic [31:0] band_register(input int band, input int index);
     logic [255:0] word;
@@ -294,6 +299,7 @@ module manuka_tb;
   logic [COLUMNS-1:0] band_seen [MAX_BANDS];
   bit band_accepted [MAX_BANDS];
   longint band_accept_cycle [MAX_BANDS];
+  longint band_done_cycle [MAX_BANDS];
   int band_epoch [MAX_BANDS];
   int band_taken [MAX_BANDS];
   int row_band [32];
@@ -531,6 +537,7 @@ module manuka_tb;
         band_tiles[tile_band_now]++;
         if (band_tiles[tile_band_now] == COLUMNS) begin
           band_state[tile_band_now] = DONE;
+          band_done_cycle[tile_band_now] = cycle;
           status_expect = status_expect | band_flags(tile_band_now);
         end
       end
@@ -1180,7 +1187,8 @@ module manuka_tb;
     wait_cycles(200);
 
     // A partition whose clock keeps running without a tile sends the same
-    // pixels, so only the power figures of this window can show it.
+    // pixels, so only the power figures of this window can show it. The same
+    // holds for SRAM reads whose data no stage takes.
     start = $realtime;
     for (int i = 0; i < 2000; i++) begin
       @(posedge clk);
@@ -1203,7 +1211,9 @@ module manuka_tb;
       wait_band(b);
     end
 
-    // Empty tiles drain while px_tready is held low
+    // Empty tiles drain while px_tready is held low. Both pixel buffers are
+    // free once an empty tile has been handed on, so which one the next tile
+    // is written to cannot show.
     px_mode = READY_LOW;
     send_band(3);
     send_band(4);
@@ -1219,16 +1229,47 @@ module manuka_tb;
     check_end();
   endtask
 
+  // A band whose pixels all stop within the first third of each list is sent
+  // alone. Early termination must bring it in under half the time that the
+  // partitions would need to walk every list, 256 N / LANES cycles for a
+  // tile of N splats.
+  // A tile reaches a partition only while its sorter is idle, so what the
+  // sorter would do with a start in mid-sort cannot show.
   task automatic run_uneven();
     int lanes;
+    longint cycles;
+    longint limit;
     initial_reset();
     read_identity(lanes);
-    send_all();
+    for (int b = 0; b < band_total; b++) begin
+      if (band_early(b)) begin
+        for (int a = 0; a < b; a++) begin
+          wait_band(a);
+        end
+      end
+      prepare_config(b);
+      send_band(b);
+    end
+    for (int b = 0; b < band_total; b++) begin
+      wait_band(b);
+      if (band_early(b)) begin
+        cycles = band_done_cycle[b] - band_accept_cycle[b] + 1;
+        limit = longint'(128 * band_splat_tiles(b) / (PARTITIONS * lanes));
+        $display("NOTE row %0d rendered in %0d cycles, %0d without early termination",
+                 band_row(b), cycles, 2 * limit);
+        if (cycles > limit) begin
+          error($sformatf("row %0d took %0d cycles, early termination allows %0d", band_row(b),
+                          cycles, limit));
+        end
+      end
+    end
     check_end();
   endtask
 
   // Tiles of fewer than 4 x LANES splats are limited by the pixel stream, so
   // it must carry one pixel per cycle between the first and the last round.
+  // What the lanes' write-out holds between groups, when no pixel is being
+  // written, cannot show in the pixels.
   task automatic run_small();
     int lanes;
     int first;
@@ -1513,8 +1554,8 @@ module manuka_tb;
 
     // mbist_done waits for every controller, so one controller that ends
     // early (its down elements run upward, say) does not show here. Nor does
-    // a fail flag that is not cleared between runs, because fault-free SRAMs
-    // never set one.
+    // a fail flag that is not cleared between runs, or a comparator that
+    // never fires, because the SRAM models have no fault to find.
     if (edges < BIST_CYCLES) begin
       error($sformatf("mbist_done after only %0d cycles", edges));
     end
@@ -1609,7 +1650,9 @@ module manuka_tb;
 
   // Core reset, with ctl the AXI4-Lite reset as well, asserted phase tenths
   // of a period from now; the band is presented during it, and every port
-  // gets an access in the first cycle after it.
+  // gets an access in the first cycle after it. A pipeline register that
+  // loads on every edge is flushed long before the reset ends, so a lost
+  // reset on one cannot show.
   task automatic core_reset_episode(input bit ctl, input int band, input int phase);
     logic [31:0] data;
     bit done;
@@ -1911,6 +1954,7 @@ module manuka_tb;
       band_seen[b] = '0;
       band_accepted[b] = 1'b0;
       band_accept_cycle[b] = -1;
+      band_done_cycle[b] = -1;
       band_epoch[b] = 0;
       band_taken[b] = 0;
     end

@@ -15,10 +15,11 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
-from manuka.band import render_stream  # noqa: E402
+from manuka.band import gather, render_stream  # noqa: E402
 from manuka.formats import Config, unpack_record  # noqa: E402
 from manuka.ifloat import if_to_fix  # noqa: E402
 from manuka.project import project, project_trace  # noqa: E402
+from manuka.render import composite_tile, splat_alpha, tile_order  # noqa: E402
 
 import scenes  # noqa: E402
 from scenes import FP16_INF, FP16_NAN, Band, fp16, gaussian, raw_gaussian  # noqa: E402
@@ -47,6 +48,7 @@ DESCRIPTOR = (
     ("bg", 152, 24),
     ("tmin", 176, 10),
     ("max_count", 192, 9),
+    ("early", 201, 1),
 )
 
 RUN_HEADER = (
@@ -200,7 +202,8 @@ def run_empty(rng):
 
 
 def run_uneven(rng):
-    """Tiles of 200 splats next to tiles of 2, in three placements."""
+    """Tiles of 200 splats next to tiles of 2, in three placements, then a band
+    of dense tiles whose pixels all stop early."""
     layouts = (
         (16, {1: (200, (3, 6)), 2: (180, (3, 6))}),
         (17, {20: (200, (100, 220)), 22: (150, (3, 6))}),
@@ -219,7 +222,11 @@ def run_uneven(rng):
                                      opacity=(40, 200))
         rng.shuffle(band.beats)
         bands.append(band)
-    return bands, {}
+
+    opaque = Band(19)
+    scenes.opaque_cover(opaque, rng, 400)
+    bands.append(opaque)
+    return bands, {"early_rows": (19,)}
 
 
 def run_small(rng):
@@ -352,8 +359,23 @@ def negative_q(record: int, row: int) -> bool:
     return False
 
 
+def form_reach(record: int, row: int) -> int:
+    """Largest |a dx + b dy| or |b dx + c dy| at a pixel where the splat shows."""
+    r = unpack_record(record)
+    reach = 0
+    for column in range(r.first, r.last + 1):
+        for p in range(256):
+            step = splat_alpha(r, (16 * column + p % 16) * 8 + 4, (16 * row + p // 16) * 8 + 4)
+            if step["alpha"] > 0:
+                dx, dy = step["dx"], step["dy"]
+                reach = max(reach, abs(r.conic_a * dx + r.conic_b * dy),
+                            abs(r.conic_b * dx + r.conic_c * dy))
+    return reach
+
+
 def run_cull(rng):
-    """Every culling rule, the edges of the rules, and a band on row 31."""
+    """Every culling rule, the edges of the rules, a band on row 31, and wide
+    correlated splats."""
     thin = project_trace(raw_gaussian(THIN_SPLAT), 7, Config())
     assert "record" in thin and thin["wx"] == 0
     assert negative_q(project(raw_gaussian(SADDLE_SPLAT), 7, Config()), 7)
@@ -381,6 +403,15 @@ def run_cull(rng):
         scenes.scatter(band, rng, 10)
         rng.shuffle(band.beats)
         bands.append(band)
+
+    # The partial sums of Q pass half a million where these splats still show
+    wide = Band(8)
+    scenes.correlated(wide, rng, 12)
+    for tdata, _ in wide.beats:
+        assert form_reach(project(tdata, wide.row, wide.config), wide.row) >= 1 << 19
+    scenes.scatter(wide, rng, 10)
+    rng.shuffle(wide.beats)
+    bands.append(wide)
     return bands, {}
 
 
@@ -443,6 +474,15 @@ def final_transmittance(pixel: int) -> int:
     return T_START - ((pixel >> 32) & 0x3FF)
 
 
+def stops_early(model, column: int) -> bool:
+    """Whether every pixel of the tile stops within the first third of its list."""
+    kept, _ = gather(model.records, column)
+    ordered = [kept[i] for i in tile_order(kept)]
+    cfg = model.config
+    pixels = composite_tile(ordered[:len(ordered) // 3], column, model.row, cfg.bg, cfg.tmin)
+    return bool(kept) and all(final_transmittance(p) < cfg.tmin for p in pixels)
+
+
 def check_run(name: str, bands: list, result, rules: dict) -> None:
     assert len(result.bands) == len(bands), name
     assert result.pending_beats == 0, name
@@ -464,6 +504,9 @@ def check_run(name: str, bands: list, result, rules: dict) -> None:
             for column in range(COLUMNS):
                 low = min(final_transmittance(p) for p in model.tiles[column])
                 assert low >= tmin, f"{name}: row {band.row} column {column} stops early (T {low})"
+        if band.row in rules.get("early_rows", ()):
+            for column in range(COLUMNS):
+                assert stops_early(model, column), f"{name}: row {band.row} column {column}"
 
 
 # Files
@@ -476,6 +519,7 @@ def generate(name: str) -> dict:
     builder, seed = RUNS[name]
     rng = random.Random(seed)
     bands, rules = builder(rng)
+    early_rows = rules.get("early_rows", ())
 
     beats = []
     for band in bands:
@@ -502,6 +546,7 @@ def generate(name: str) -> dict:
             "fx": cfg.fx, "fy": cfg.fy, "cx": cfg.cx, "cy": cfg.cy,
             "znear": cfg.znear, "bg": cfg.bg, "tmin": cfg.tmin,
             "max_count": max(counts),
+            "early": band.row in early_rows,
         }, DESCRIPTOR))
         first_beat += model.beats
         for column in range(COLUMNS):

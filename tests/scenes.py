@@ -162,3 +162,36 @@ def decoy(band: Band, rng) -> int:
                          opac=255, color=random_color(rng))
         if tile_range(tdata, band.row, band.config) is not None:
             return tdata
+
+
+def correlated(band: Band, rng, count: int, sigma=(25.0, 60.0), rho=(0.8, 0.95),
+               opacity=(60, 160), depth=(3.0, 9.0)) -> None:
+    """Add count wide splats with a strong correlation of either sign."""
+    added = 0
+    while added < count:
+        sign = rng.choice((-1.0, 1.0))
+        u = rng.uniform(40.0, 600.0)
+        v = TILE * band.row + rng.uniform(0.0, TILE)
+        tdata = gaussian(band.config, u, v, rng.uniform(*depth),
+                         rng.uniform(*sigma), rng.uniform(*sigma), rho=sign * rng.uniform(*rho),
+                         opac=rng.randint(*opacity), color=random_color(rng))
+        if tile_range(tdata, band.row, band.config) is None:
+            continue
+        band.add(tdata)
+        added += 1
+
+
+def opaque_cover(band: Band, rng, count: int, sigma=(18.0, 30.0), opacity=(200, 255),
+                 depth=(1.5, 9.0)) -> None:
+    """Add count large, nearly opaque splats spread over the whole row."""
+    added = 0
+    while added < count:
+        u = rng.uniform(-20.0, 660.0)
+        v = TILE * band.row + rng.uniform(0.0, TILE)
+        tdata = gaussian(band.config, u, v, rng.uniform(*depth),
+                         rng.uniform(*sigma), rng.uniform(*sigma), rho=rng.uniform(-0.3, 0.3),
+                         opac=rng.randint(*opacity), color=random_color(rng))
+        if tile_range(tdata, band.row, band.config) is None:
+            continue
+        band.add(tdata)
+        added += 1
