@@ -396,7 +396,8 @@ With ``mbist_en`` high every controller runs a March C- test at speed on
 its SRAMs: (w0) up; (r0, w1) up; (r1, w0) up; (r0, w1) down; (r1, w0)
 down; (r0) up, with the data background all zeros and its inverse all ones,
 then once more with the checkerboard background 0x55 in every byte.
-``mbist_done`` rises when every SRAM has been tested and stays high while
+``mbist_done`` rises one cycle after every SRAM has been tested (the flags
+are registered at the top) and stays high while
 ``mbist_en`` is high, and ``mbist_fail`` is valid while done is high. When
 ``mbist_en`` falls both return to low. The controller at the top tests the
 four splat-table SRAMs, and each partition's tests its six. ``mbist_en``

@@ -403,7 +403,21 @@ module manuka_rast (
 
   // Test outputs
   assign scan_out[19:0] = 20'd0;
-  assign mbist_done = table_mbist_done && (tile_mbist_done == 4'b1111);
-  assign mbist_fail = mbist_done && (table_mbist_fail || (tile_mbist_fail != 4'd0));
+
+  // The partitions' BIST flags cross the die, so the combined flags are
+  // registered before they leave
+  logic bist_all_done;
+
+  assign bist_all_done = table_mbist_done && (tile_mbist_done == 4'b1111);
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      mbist_done <= bist_all_done;
+      mbist_fail <= bist_all_done && (table_mbist_fail || (tile_mbist_fail != 4'd0));
+    end
+  end
 
 endmodule
