@@ -40,6 +40,33 @@ proc source_point {net} {
   return [center [[$driver getInst] getBBox]]
 }
 
+proc driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no output"
+}
+
+# The timer's objects by the database's names, which keep their escapes
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "cts: no pin $name in the timer"
+  }
+  return $pin
+}
+
+proc sta_net {net} {
+  set found [sta::find_net [$net getName]]
+  if {$found eq "NULL" || $found eq ""} {
+    error "cts: no net [$net getName] in the timer"
+  }
+  return $found
+}
+
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -62,6 +89,19 @@ foreach port $clock_ports {
     }
   }
 }
+
+# The synthesized test clock selection is an x1 cell, which gave the root
+# 140 ps of slew at SS: the x2 cell of the same function takes its place
+dict for {port inst} $root_cells {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)x1_(ASAP7.*)$} $name -> function flavour]} {
+    set stronger [[ord::get_db] findMaster ${function}x2_$flavour]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      puts "cts: [$inst getName] now $function x2"
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     move_to $inst [source_point [[$inst findITerm CLK] getNet]]
@@ -79,16 +119,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hardened blocks' clock pins likewise, where their trees are balanced by
+# the flow: the tree builder hung the partitions on leaf nets among
+# registers, 660 to 920 ps after the root
+set block_clocks {}
+if {[llength $balanced_clocks]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+      set iterm [$inst findITerm clk]
+      lappend block_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
 # 3. The trees. Clock buffers come from the first threshold flavour.
 set_clock_wire_rc
 set clock_buffers [lmap drive $clock_buffer_drives {string cat BUFx$drive _ASAP7_75t_L}]
+set sram_clock_buffer [lindex $clock_buffers end]
+set cts_options {}
+if {[info exists cts_insertion_delay] && !$cts_insertion_delay} {
+  lappend cts_options -no_insertion_delay
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets {*}$cts_options
 
-# 4. Each SRAM's clock pin joins the leaf net of its own clock whose
-# buffer stands nearest to it, so that it is clocked with the registers
+# 4. A tree buffer that a clock port drives goes next to the port's pin,
+# so that the port drives a short wire and the buffer the long one (the
+# port's wire to a buffer at the tree's centre slowed the partition's
+# root input to 87 ps at SS)
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer_master [$inst getMaster]] && ![dict exists $root_cells $port]} {
+      move_to $inst [source_point [$bterm getNet]]
+    }
+  }
+}
+
+# The tree builder moves a root cell to the middle of its loads: a buffer
+# at the port's pin then drives the wire to it
+dict for {port inst} $root_cells {
+  set net [[$block findBTerm $port] getNet]
+  set pin [source_point $net]
+  set at [center [$inst getBBox]]
+  set distance [expr {abs([lindex $at 0] - [lindex $pin 0]) + abs([lindex $at 1] - [lindex $pin 1])}]
+  if {[ord::dbu_to_microns $distance] > 20} {
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -net [sta_net $net] \
+      -buffer_name clkbuf_pin_$port -location [list [ord::dbu_to_microns [lindex $pin 0]] [ord::dbu_to_microns [lindex $pin 1]]]
+    puts [format "cts: %s drives %s from its pin, %.1f um away" clkbuf_pin_$port [$inst getName] [ord::dbu_to_microns $distance]]
+  }
+}
+
+# 5. Each SRAM's clock pin gets a buffer of its own at the tree level of
+# the registers: the buffer stands at the pin and is driven by the net
+# that drives the nearest leaf buffer of its clock. On a leaf net beside
+# 20 registers, the SRAM's 25 fF clock pin slowed that leaf to 80 ps at SS.
 proc tree_leaf_nets {net} {
   set leaves {}
   set sinks 0
@@ -128,52 +220,314 @@ foreach entry $sram_clocks {
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
-  puts [format "cts: %s clock on %s, %.1f um from its buffer" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set leaf_buffer [[driver_iterm $best] getInst]
+  set parent "NULL"
+  if {[is_buffer_master [$leaf_buffer getMaster]]} {
+    set parent [[$leaf_buffer findITerm A] getNet]
+  }
+  if {$parent eq "NULL"} {
+    # A leaf net that no buffer drives: the pin joins it
+    [$inst findITerm clk] connect $best
+    puts [format "cts: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    continue
+  }
+  set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  move_to $buffer $point
+  puts [format "cts: %s clock on its own buffer from %s, beside leaf buffer %s %.1f um away" [$inst getName] [$parent getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 
-# 5. Constraints again with the tree built, then repair at the slow and
-# fast corners with the tree propagated
+# 5b. Where trees are balanced by the flow, each clock gate hangs on the
+# root net through a buffer of its own beside the root cell, and the
+# hardened blocks get a binary tree of buffers at the centres of their
+# pins. Every gated tree and the blocks then branch off at the root, so
+# that the delay added to balance them is not shared with registers of
+# other kinds.
+proc root_net {net} {
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set branch_count 0
+proc new_clock_buffer {prefix parent_net point} {
+  global block sram_clock_buffer branch_count
+  set name ${prefix}_$branch_count
+  incr branch_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  move_to $buffer $point
+  return $net
+}
+
+proc build_branch {sinks parent_net} {
+  set xs [lmap iterm $sinks {lindex [center [$iterm getBBox]] 0}]
+  set ys [lmap iterm $sinks {lindex [center [$iterm getBBox]] 1}]
+  set point [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  set net [new_clock_buffer clkbuf_block $parent_net $point]
+  if {[llength $sinks] <= 2} {
+    foreach iterm $sinks {
+      $iterm connect $net
+    }
+    return
+  }
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks x $xs {list $iterm $x}]]
+  set half [expr {[llength $sorted] / 2}]
+  build_branch [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 0}] $net
+  build_branch [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $net
+}
+
+if {[llength $balanced_clocks]} {
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set root [root_net [$iterm getNet]]
+    if {$root eq [$iterm getNet]} {
+      continue
+    }
+    set driver [driver_iterm $root]
+    set point [center [expr {$driver eq "" ? [[lindex [$root getBTerms] 0] getBBox] : [[$driver getInst] getBBox]}]]
+    $iterm disconnect
+    $iterm connect [new_clock_buffer clkbuf_gate $root $point]
+    puts "cts: [$inst getName] clocked from [$root getName]"
+  }
+  set block_sinks [dict create]
+  foreach entry $block_clocks {
+    lassign $entry iterm net_name
+    dict lappend block_sinks $net_name $iterm
+  }
+  dict for {net_name sinks} $block_sinks {
+    build_branch $sinks [$block findNet $net_name]
+    puts "cts: [llength $sinks] hardened blocks on a tree of their own from $net_name"
+  }
+}
+
+# 6. Constraints again with the tree built. Arrivals for balancing are
+# read with the mode's case analysis, since with the test clock's mux
+# free a clock pin's arrival is the scan clock's.
 set ::clock_tree_built 1
 read_constraints
-free_test_controls
 set_clock_wire_rc
 estimate_parasitics -placement
 
-# 6. A clock whose registers share paths with another clock's (ctl_clk
-# with clk at the top) gets delay buffers at its root until its registers'
-# mean arrival is that of the other clock's registers
-proc mean_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
+# 7. Balancing. Below each clock's root, every subtree whose sinks are all
+# registers (or all hardened blocks) is a group, and sinks of different
+# kinds on one net form a group each. A block's sinks count with its
+# view's internal clock latency. Each group gets delay buffers at its
+# root until its mean arrival is that of the latest group, so that the
+# registers of the top, behind its clock gates and on ctl_clk are clocked
+# with the registers inside the partitions. The tree builder's own
+# balancing (insertion delay) overshot by 100 ps and left the gated
+# trees 370 ps early.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer_master [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
     }
   }
-  return [expr {$count ? $total / $count : 0.0}]
+  return $sinks
 }
-foreach {clock reference} $balanced_clocks {
-  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-  set root_cell [dict get $root_cells $port]
-  set target [mean_latency $reference]
-  for {set step 0} {$step < $balance_limit} {incr step} {
-    set mean [mean_latency $clock]
-    puts [format "cts: %s registers at %.1f ps, %s registers at %.1f ps" $clock $mean $reference $target]
-    if {$mean > $target - $balance_tolerance} {
+
+# Sinks of the clock trees by kind: registers (flops, latches, SRAMs),
+# hardened blocks, and gates (clock gates, the test clock selection and
+# the tree builder's clones of them), below which a tree starts again
+proc sink_kind {iterm} {
+  global hardened_blocks macro_masters
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {$name in $hardened_blocks} {
+    return block
+  }
+  if {$name in $macro_masters || [regexp {DFF|SDF|DHL|DLL} $name]} {
+    return register
+  }
+  return gate
+}
+
+# Groups below a net: {driver_inst sinks kind}, driver "" where the sinks
+# share a net with others and get a buffer of their own first. The trees
+# below gates are searched too, each gate once.
+set visited_gates {}
+proc balance_groups {net} {
+  global visited_gates
+  set groups {}
+  foreach sink [tree_sinks $net] {
+    set inst [$sink getInst]
+    if {[sink_kind $sink] eq "gate" && [lsearch -exact $visited_gates [$inst getName]] < 0} {
+      lappend visited_gates [$inst getName]
+      lappend groups {*}[balance_groups [[driver_output $inst] getNet]]
+    }
+  }
+  return [concat $groups [balance_groups_below $net]]
+}
+
+# A net's own groups: its subtree if all its sinks are of one kind, else
+# its buffers' subtrees, and its own sinks by kind
+proc balance_groups_below {net} {
+  set sinks [tree_sinks $net]
+  set kinds [lsort -unique [lmap sink $sinks {sink_kind $sink}]]
+  if {[llength $kinds] == 1 && $kinds ne "gate"} {
+    return [list [list [[driver_iterm $net] getInst] $sinks $kinds]]
+  }
+  set groups {}
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer_master [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend groups {*}[balance_groups_below [$output getNet]]
+        }
+      }
+    } elseif {[sink_kind $iterm] ne "gate"} {
+      dict lappend direct [sink_kind $iterm] $iterm
+    }
+  }
+  dict for {kind sinks} $direct {
+    lappend groups [list "" $sinks $kind]
+  }
+  return $groups
+}
+
+proc group_mean {group} {
+  global block_latency
+  lassign $group driver sinks kind
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  if {$kind eq "block"} {
+    set mean [expr {$mean + $block_latency}]
+  }
+  return $mean
+}
+
+# The hardened block's internal latency from its slow view
+proc view_latency {} {
+  global out hardened_blocks
+  set block [lindex $hardened_blocks 0]
+  set file [open [file dirname $out]/$block/views/${block}_ss.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    error "cts: no max_clock_tree_path in the view of $block"
+  }
+  return $latency
+}
+
+# Delay buffers after a group's driver, named in sequence
+set balance_count 0
+proc add_delay {group count} {
+  global balance_buffer balance_count
+  lassign $group driver sinks kind
+  for {set i 0} {$i < $count} {incr i} {
+    set point [center [$driver getBBox]]
+    set location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+    insert_buffer -buffer_cell $balance_buffer -net [sta_net [[driver_output $driver] getNet]] -location $location \
+      -buffer_name balance_$balance_count -net_name balance_net_$balance_count
+    incr balance_count
+  }
+}
+
+if {[llength $balanced_clocks]} {
+  set block_latency [view_latency]
+  set groups {}
+  foreach port $balanced_clocks {
+    lappend groups {*}[balance_groups [[$block findBTerm $port] getNet]]
+  }
+
+  # Sinks that share a net with other kinds get a buffer of their own
+  set index 0
+  foreach group $groups {
+    lassign $group driver sinks kind
+    if {$driver eq ""} {
+      set pins [lmap iterm $sinks {sta_pin $iterm}]
+      set point [center [[[lindex $sinks 0] getInst] getBBox]]
+      insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name balance_split_$index \
+        -net_name balance_split_net_$index \
+        -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+      lset groups $index 0 [[driver_iterm [[lindex $sinks 0] getNet]] getInst]
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+
+  # Rounds: one buffer to measure the step, then four fifths of the count
+  # that closes the gap, since later buffers drive shorter wires than the
+  # first, until the gap is within the tolerance
+  set step [dict create]
+  set target 0.0
+  for {set round 0} {$round < 5} {incr round} {
+    set means [lmap group $groups {group_mean $group}]
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}$means]
+      foreach group $groups mean $means {
+        lassign $group driver sinks kind
+        puts [format "cts: group at %s, %d %s sinks, %.1f ps, %.1f ps early" [$driver getName] [llength $sinks] $kind \
+          $mean [expr {$target - $mean}]]
+      }
+    }
+    set changed 0
+    foreach group $groups mean $means {
+      lassign $group driver sinks kind
+      set name [$driver getName]
+      set gap [expr {$target - $mean}]
+      if {$gap <= $balance_tolerance} {
+        continue
+      }
+      if {[dict exists $step $name]} {
+        lassign [dict get $step $name] before count
+        set per_buffer [expr {max(5.0, ($mean - $before) / $count)}]
+        set count [expr {min($balance_limit, max(1, int(floor(0.8 * $gap / $per_buffer))))}]
+      } else {
+        set count 1
+      }
+      add_delay $group $count
+      dict set step $name [list $mean $count]
+      incr changed
+    }
+    estimate_parasitics -placement
+    if {!$changed} {
       break
     }
-    # The buffer goes after the root cell that the clock's port drives
-    set output_pin [get_pins -of_objects [get_cells [$root_cell getName]] -filter "direction == output"]
-    set output_net [get_nets -of_objects $output_pin]
-    set point [center [$root_cell getBBox]]
-    insert_buffer -buffer_cell $balance_buffer -net $output_net -buffer_name balance_${clock}_$step \
-      -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
-    estimate_parasitics -placement
   }
+  set means [lmap group $groups {group_mean $group}]
+  puts [format "cts: %d groups balanced to %.1f ps, from %.1f to %.1f ps" [llength $groups] $target \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
+
+# Repair at the slow and fast corners, every mode's paths at once
+free_test_controls
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

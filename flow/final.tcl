@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 read_constraints
 free_test_controls
 
+# Names that the clock-tree step built from escaped instance names keep a
+# backslash before an underscore, which the SPEF reader rejects: the
+# backslash goes
+set block [ord::get_db_block]
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[regsub -all {\\([^][])} $name {\1} plain]} {
+    $object rename $plain
+    puts "final: $name renamed $plain"
+  }
+}
+
 # Fillers, decaps first, in each threshold flavour's rows
 filler_placement $filler_cells
 check_placement -verbose

@@ -121,3 +121,14 @@ routing, so they are not measured yet.
      - 29,867 synthesized
      - 4,653
      - 55%
+   * - :doc:`partition_second_pass`
+     - tile_renderer
+     - GDS, full sign-off (IR fails)
+     - +21.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,641
+     - 55%

@@ -1,0 +1,22 @@
+name,figure,value
+tile_renderer,bench_idle_end_ns,12339
+tile_renderer,bench_idle_start_ns,10463
+tile_renderer,bench_lanes,2
+tile_renderer,bench_one_end_ns,38601
+tile_renderer,bench_one_start_ns,10585
+tile_renderer,bench_render_cycles,289493
+tile_renderer,bench_splat_tiles,8848
+tile_renderer,bench_workload_end_ns,267587
+tile_renderer,bench_workload_start_ns,14581
+tile_renderer,cell_area_um2,4641.35
+tile_renderer,core_area_um2,17555
+tile_renderer,die_area_um2,18168
+tile_renderer,excepted_endpoints,0
+tile_renderer,exceptions,3
+tile_renderer,hold_slack_ns,0.005454
+tile_renderer,period_ns,0.938
+tile_renderer,power_mw,38.7448
+tile_renderer,setup_slack_ns,0.02142
+tile_renderer,synth_cells,29867
+tile_renderer,timed_endpoints,26316
+tile_renderer,wire_length_um,183687
