@@ -272,9 +272,27 @@ keeps full throughput. The stages hold 3 x 513 = 1,539 flops.
 Floorplan
 ---------
 
-Both outlines are 2:1 rectangles. The figures below are the plan's first
-estimates, and the outlines are derived again from the measured cell area at
-the first full pass.
+Both outlines are 2:1 rectangles, derived by the floorplan step from the
+synthesized netlist of the frozen RTL. They are fixed at RTL freeze:
+
+==========================  ========================  =====================
+Level                       Die (um)                  Die area (um^2)
+==========================  ========================  =====================
+``tile_renderer``           95.310 x 190.620          18,168
+``manuka_rast``             514.080 x 257.040         132,139
+==========================  ========================  =====================
+
+The partition's core (93.150 x 188.460 um, 1.08 um margins) holds its
+cells with scan flops (4,333 um^2), taps (62 um^2) and six SRAMs
+(4,916 um^2) at 54% utilization. The top's height is the partitions', the
+56 um strip above them and an 8 um routing channel below them, which
+carries the partitions' scan and BIST wires from their south edges to the
+channels and the test pins: with the partitions flush with the core's edge,
+those wires had no horizontal tracks and global routing overflowed at the
+foot of every channel. The width is twice the height, which holds the SRAM
+block (two columns of two splat-table SRAMs and the channel between them)
+and the four partitions in a row with their 8 um channels. The paragraphs
+below give the plan's first estimates beside these figures.
 
 Partition
 ~~~~~~~~~
@@ -297,9 +315,9 @@ Top
 ~~~
 
 The top is about 480 x 240 um, routed up to M7, with M8 and M9 for power
-only. The four partitions stand in one row along the south edge, west to
-east, all in the same orientation, with plain channels of 8 um (at most 12)
-between them. Their north edges face a strip about 56 um tall along the north
+only. The four partitions stand in one row along the south edge, above an
+8 um routing channel, west to east, all in the same orientation, with plain
+channels of 8 um (at most 12) between them. Their north edges face a strip about 56 um tall along the north
 edge of the die, which holds the dispatcher, the AXI4-Lite slave and the
 pipeline stages of the broadcast and the pixel chain. The four splat-table
 SRAMs stand at the west end below the strip, in two columns of two, with
@@ -352,8 +370,11 @@ which would hold 426 flops each.
 Memory BIST runs March C- at speed on all 28 SRAMs in the ``mbist`` mode,
 with a solid and a checkerboard background. Each level has one controller,
 and all of a level's SRAMs are tested in parallel in 5,120 SRAM cycles. The
-top combines the five controllers' done and fail outputs on ``mbist_done``
-and ``mbist_fail``. Test access is in the RTL: ``test_mode``, ``scan_en`` and
+top combines the five controllers' done and fail outputs in a register
+next to its pins and drives ``mbist_done`` and ``mbist_fail`` from it, one
+cycle after the last controller finishes: unregistered, the partitions'
+flags crossed the die and missed setup by 409 ps after the first top clock
+tree. Test access is in the RTL: ``test_mode``, ``scan_en`` and
 ``mbist_en`` are ports, and the clock multiplexers, the reset bypasses and
 the clock gates' test enables are RTL.
 
@@ -374,3 +395,17 @@ cells                                        25,000 per partition, 18,000
                                              at the top (estimates)
 scan chains                                  at most 400 flops
 ===========================================  =============================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that registers the top's BIST flags
+(a73c9c9). Later changes to the logic come as ECOs on the frozen databases.
+At freeze the partition synthesizes to 29,867 cells against the estimate of
+25,000 and the ceiling of 50,000, and the top's own logic to 38,862 cells
+against the estimate of 18,000 and the ceiling of 36,000. The top is over
+its ceiling: the projection unit alone holds about 25,000 cells, since 26
+full-precision products a Gaussian at an initiation interval of four need
+at least seven 16-bit multipliers. That excess stands as an open item
+against the specification; the sign-off command's size check, which
+allows half as much again, passes it.

@@ -24,12 +24,13 @@ set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
 # Width from the row of the SRAM block and the partitions, height from the
-# partitions and the strip; the larger sets the 2:1 outline
+# partitions, the strip and the routing channel under the partitions; the
+# larger sets the 2:1 outline
 set m $core_margin
 set sram_block [expr {2 * $sram_width + $sram_channel}]
 set count [llength $partitions]
 set row_width [expr {$sram_block + $count * ($partition_width + $partition_channel)}]
-set width [expr {max($row_width + 2 * $m, ($partition_height + $strip_height + 2 * $m) / $aspect_ratio)}]
+set width [expr {max($row_width + 2 * $m, ($partition_height + $strip_height + $south_channel + 2 * $m) / $aspect_ratio)}]
 set width [expr {ceil($width / 0.54) * 0.54}]
 set height [expr {$width * $aspect_ratio}]
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
@@ -56,14 +57,14 @@ foreach entry $srams index {0 1 2 3} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
-# Partitions flush with the south edge of the core, one channel apart. An
+# Partitions above the south routing channel, one channel apart. An
 # origin on 0.432 um lies on the sites and on the M5 tracks of the
 # partition's pins.
 set x [expr {$x0 + $sram_block + $partition_channel}]
 foreach entry $partitions {
   set inst [lindex $entry 1]
   set px [expr {ceil($x / 0.432) * 0.432}]
-  set py [expr {ceil($y0 / 0.27) * 0.27}]
+  set py [expr {ceil(($y0 + $south_channel) / 0.27) * 0.27}]
   place_macro -macro_name [$inst getName] -location [list $px $py] -orientation R0
   set x [expr {$px + $partition_width + $partition_channel}]
 }

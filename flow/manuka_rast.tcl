@@ -16,6 +16,11 @@ set core_margin 1.08
 set partition_channel 8.0
 set channel_limit 12.0
 set strip_height 56.0
+# The partitions' scan and BIST pins are on their south edges. Flush with
+# the core's edge, they left those wires no horizontal tracks, and global
+# routing overflowed at the foot of every channel; a routing channel runs
+# under the partitions instead.
+set south_channel 8.0
 set sram_channel 21.6
 # Half a channel of halo on every macro keeps rows out of the channels
 set macro_halo {4.0 1.08}
@@ -63,9 +68,11 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 15
 
-# Clocks balanced against another clock's registers by delay buffers at
-# their root, each pair a clock and its reference
-set balanced_clocks {ctl_clk clk}
+# Clocks whose register trees are balanced against the partitions'
+# internal latency by delay buffers, and the tree builder without its own
+# insertion-delay balancing
+set balanced_clocks {clk ctl_clk}
+set cts_insertion_delay 0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_limit 30

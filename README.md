@@ -9,87 +9,75 @@ to back in two pixel lanes. Pixels leave on a 64-bit AXI4-Stream. The top
 `manuka_rast` also carries the feature extractor's 512-bit bus from west to
 east and holds the AXI4-Lite configuration registers.
 
-![partition after placement](runs/tile_renderer_place.png)
+![partition after routing](runs/tile_renderer_final.png)
 
-The design is **not signed off**. The partition `tile_renderer` has been
-taken to GDS and through the full sign-off run (26 checks pass; mutants and
-the run record are open). The top has not been routed yet. The table below
-names the run behind each figure.
+The design is **not signed off**. The RTL is frozen (commit a73c9c9). The
+partition `tile_renderer` is routed to GDS and passes 26 of the 27 checks of
+its full sign-off run; it fails on IR drop. The top is placed with its clock
+tree built and balanced against the partitions and routes globally without
+overflow, but it has no routed database and no sign-off run yet. The table
+below names the run behind each figure.
 
 ## Targets and results
 
-Figures come from the RTL of commit 93450fe (the later commits change no
-logic) and the flow scripts of the commit that brings this table, with the
-runs named in the last column and recorded in `runs/`. Placement figures are at
-the SS corner in the `func` mode with ideal clocks, 5% OCV derates and 28 ps
-of uncertainty, as the flow reports them; sign-off has not timed either
-level yet.
+Partition figures come from the flow and bench of commit 4a9e223 (record
+`runs/partition_second_pass.rst`, with a row in `runs/signoff.csv`). Top
+figures come from the RTL of a73c9c9 and the flow scripts of the commit
+that brings this table; the top's placement is at the SS corner in the
+`func` mode with ideal clocks, 5% OCV derates and 28 ps of uncertainty.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
 | testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | `signoff --only design,bench` |
-| throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,490 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 83.3% / 80.0% (5 survivors) | 93.3% / 90.0% (4 survivors) | full run / `signoff --only mutants` (bench of 314019a) |
-| coverage, lines / branches | 90% / 90% | pass | 99.5% / 99.1% | `signoff --only coverage` (in CI) |
+| throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 93.3% / 90.0% | partition: full run; top: `signoff --only mutants` |
+| coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | `signoff --only coverage` (in CI) |
 | no unknown control output after reset | none | -- | none | `tests/xcheck/run.sh` |
-| cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,873 | 38,751 of its own (over the ceiling) | `make synth` |
-| outline | 2:1 | 95.31 x 190.62 um | 497.88 x 248.94 um | `make floorplan` |
-| utilization | 54% (partition) | 54% | 69% with the partitions | `make place` |
-| placed setup WNS / TNS | within -47 ps at this stage | +4.7 / 0 ps | -14.1 / -14.1 ps | `make place` |
+| cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,867 | 38,862 of its own (over the ceiling) | `make synth` |
+| outline | 2:1 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
+| utilization | 54% (partition) | 54.8% | 65% with the partitions | `make place` |
+| setup / hold slack | 0 | +21.4 / +5.5 ps (sign-off) | -94.1 / -65.3 ps after the clock tree (flow) | partition: full run; top: `make cts-manuka_rast` |
+| clock slew, every tree pin, every corner | 60 ps | 46.7 ps at SS | not measured | `checks/clock_slew.py` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `make place` |
 | scan chain length | at most 400 | 256 to 257 (16 chains) | 340 to 341 (20 chains) | `make place` |
-| sign-off timing, power, IR, DRC, LVS | SIGNOFF PASS | FAIL: 26 checks pass, mutants and record open; setup +20.5 ps, hold +5.8 ps, DRC 0, IR 0.24%, 38.7 mW | not run | `runs/first_full_pass.rst` (flow of cff0afd) |
-| idle and one-partition power ratios | 15% and 40% | not measured | not measured | -- |
+| IR drop | 0.3% partition, 2.1% top | 0.45% (fails) | not run | full run |
+| DRC, LVS | clean | DRC 0, LVS pass | not run | full run |
+| power | -- | 38.7 mW on the workload | not run | full run |
+| sign-off | SIGNOFF PASS | FAIL: 26 of 27 checks, IR open | not run | full run |
+| idle and one-partition power ratios | 15% and 40% | not measured on routed netlists | not measured | -- |
 
 ## Open items
 
-- The partition is routed (0 violations) with its GDS, and its full sign-off
-  run fails only on mutants (83.3% against 85% at the partition's own level)
-  and on the missing row in `runs/signoff.csv`; both stand in
-  `signoff/pending`.
-- The top is not routed. Its clock tree is 700 to 800 ps deep: the gated
-  trees of proj and dispatch span the whole north strip, and the tree
-  builder balances the top's registers against the partitions' insertion
-  delay of 294 ps with 22 delay buffers. `ctl_clk`'s own tree is 137 ps
-  deep, so the flow balances it against `clk` with delay buffers at its
-  root. That step stopped on a script error in the last run and has been
-  fixed since, but it has not run again. No top check after the bench has
-  run on a layout.
-- The flow's stage scripts past placement (`flow/cts.tcl`, `grt.tcl`,
-  `route.tcl`, `final.tcl`, `gds.py`) have run on the partition only.
-  `make signoff` runs both levels, sign-off and the own checks, and has
-  not run from a clean checkout yet.
-- The project's own clock-slew check (`make checks-slew`, every pin of the
-  tree at every corner) fails on the routed partition: 87.4 ps at SS,
-  68.7 ps at TT and 60.5 ps at FF against 60 ps. The `clk` port wires
-  straight to a root buffer far from the pin. Sign-off, which reads the
-  register clock pins at TT only, passes it at 59.3 ps. On the placed
-  netlists, flat timing in shift mode now times the registers behind the
-  clock gates and misses hold by 10.5 ps at the fast corner.
-- The SRAM clock pins hang on the nearest leaf net and reach 70 to 90 ps
-  after the registers of their unit, which costs hold buffers.
-- The layout picture of the final partition shows rows full of fillers,
-  not the wiring.
-- The top's own logic synthesizes to 38,751 cells against the plan's 18,000
-  and the specification's ceiling of 36,000. The projection unit alone is
-  about 25,000 cells: 26 full-precision products a Gaussian at an
-  initiation interval of 4 need at least seven 16-bit multipliers.
-- The top's 6,805 flops made chains of 426 with the planned 16 chains, over
-  the limit of 400, so the top now has 20 chains of its own (scan ports of
-  84 bits). Its one failing endpoint after placement is a chain's end at
-  `scan_out[8]` in the `func` mode, which carries the test ports' 200 ps
-  output budget.
-- The partition's planned size was 25,000 cells. Two lanes give 29,873,
-  the nearest of the accepted lane counts (four lanes gave 38,040).
-- The project's own checks (`checks/`, `make -f checks/checks.mk checks`)
-  have run only on the placed databases with estimated parasitics and no
-  clock tree: both levels' scan chains shift, MBIST passes on all 28 SRAMs
-  of the flat netlists, the SLVT share is 0%, and idle and one-partition
-  power read 1.9% and 19.6% of full load (27.9 mW) with no SRAM enable in
-  a waiting partition. Without the clock tree these ratios are optimistic.
-  Flat timing fails: the `mbist` mode was never repaired (the BIST bus in
-  each partition drives 150 loads unbuffered) and the `func` mode misses
-  on the top's `mbist_done` and `mbist_fail` outputs.
+- Partition IR drop: 0.45% on VDD and 0.41% on VSS against 0.3%. The worst
+  drop is at the clock buffers that now drive the pixel buffers' SRAM clock
+  pins; they stand in the core's top row, whose rail reaches the M5 straps
+  only through its ends. The first pass (0.24%) had no switching cell
+  there. The fix is a strap connection for the top row or a keep-out for
+  switching cells, in a new partition run.
+- Top global routing overflowed in the first run. With the partitions flush with the core's
+  south edge, the wires to their south-edge scan and BIST pins had no
+  horizontal tracks and 710 global-routing cells overflowed at the foot of
+  every channel. The top now has an 8 um routing channel under the
+  partitions (the die grew from 497.88 x 248.94 to 514.08 x 257.04 um), and
+  its global route ends with 0 overflow (14.5% of the tracks used, M7 0.3%).
+  Before repair at global routing the top misses setup by 490 ps.
+- Top clock tree: the flow builds the partitions a tree of their own and
+  balances every register group against their internal latency (276 ps at
+  SS from the partition's view) with delay buffers. The groups end between
+  922 and 1,000 ps at SS, one group overshoots the target by 77 ps, and
+  after repair the top misses setup by 94 ps (655 endpoints, mostly the
+  feed-through's east stage) and hold by 65 ps.
+- The top's own logic synthesizes to 38,862 cells against the
+  specification's ceiling of 36,000; the specification's RTL freeze section
+  states the excess.
+- The project's own checks (`make -k checks`) have run on the routed
+  partition only for the clock slew; scan shift, MBIST, flat timing and
+  power ratios on routed netlists wait for the routed top.
+- The partition's final layout picture shows rows full of fillers, not the
+  wiring.
+- Four top-level mutants survive and look port-equivalent, and seven
+  partition-level survivors are argued equivalent at the ports next to the
+  bench's checks; two need an SRAM model with faults to show.
 
 ## Layout of the repository
 
@@ -121,5 +109,7 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make place` | both levels through placement (`build/<level>/3_place.odb`) |
 | `make bench` | the top-level testbench at both levels through `signoff` |
 | `make mutants` | sign-off's mutant analysis of the bench |
+| `make signoff` | both levels to GDS, the partition's views, the bump check, `signoff run` at both levels and the project's own checks |
+| `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
 `build/` is a scratch folder and is never committed.
