@@ -26,7 +26,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# A level may bound the setup repair where it stops converging
+set setup_limit {}
+if {[info exists grt_repair_iterations]} {
+  set setup_limit [list -max_iterations $grt_repair_iterations]
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_limit
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -80,4 +80,8 @@ set balance_limit 30
 # Global routing: a quarter of each layer's tracks held back, as the
 # platform does
 set grt_adjustment 0.25
+# Setup repair on the global routes stalled at -418 ps on the feed-through
+# after 190 iterations with the worst path unchanged: it is bounded, and
+# what remains is routed and listed
+set grt_repair_iterations 60
 set grt_layer_adjustments {}
