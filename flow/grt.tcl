@@ -26,12 +26,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-# A level may bound the setup repair where it stops converging
-set setup_limit {}
-if {[info exists grt_repair_iterations]} {
-  set setup_limit [list -max_iterations $grt_repair_iterations]
+# A level may skip setup repair here where it does not converge
+if {![info exists grt_repair_setup] || $grt_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_limit
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -81,7 +81,7 @@ set balance_limit 30
 # platform does
 set grt_adjustment 0.25
 # Setup repair on the global routes stalled at -418 ps on the feed-through
-# after 190 iterations with the worst path unchanged: it is bounded, and
-# what remains is routed and listed
-set grt_repair_iterations 60
+# for 40 minutes with the worst path unchanged, and an iteration bound did
+# not stop it: the top skips it here, and its misses are routed and listed
+set grt_repair_setup 0
 set grt_layer_adjustments {}
