@@ -38,6 +38,7 @@ that brings this table; the top's placement is at the SS corner in the
 | utilization | 54% (partition) | 54.8% | 65% with the partitions | `make place` |
 | setup / hold slack | 0 | +21.4 / +5.5 ps (sign-off) | -94.1 / -65.3 ps after the clock tree (flow) | partition: full run; top: `make cts-manuka_rast` |
 | clock slew, every tree pin, every corner | 60 ps | 46.7 ps at SS | not measured | `checks/clock_slew.py` |
+| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | not run | `checks/scan_shift.py` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `make place` |
 | scan chain length | at most 400 | 256 to 257 (16 chains) | 340 to 341 (20 chains) | `make place` |
 | IR drop | 0.3% partition, 2.1% top | 0.45% (fails) | not run | full run |
@@ -60,7 +61,12 @@ that brings this table; the top's placement is at the SS corner in the
   every channel. The top now has an 8 um routing channel under the
   partitions (the die grew from 497.88 x 248.94 to 514.08 x 257.04 um), and
   its global route ends with 0 overflow (14.5% of the tracks used, M7 0.3%).
-  Before repair at global routing the top misses setup by 490 ps.
+  On the global routes the top misses setup by 490 ps and hold by 92 ps
+  before repair. Setup repair there stalled at -418 ps on the feed-through
+  for 40 minutes (the west stage's registers stand away from the west pins
+  and are clocked 180 ps before the mean), so the top's global-route stage
+  now skips it; hold repair and detailed routing follow, and no top stage
+  after global routing has finished yet.
 - Top clock tree: the flow builds the partitions a tree of their own and
   balances every register group against their internal latency (276 ps at
   SS from the partition's view) with delay buffers. The groups end between
@@ -70,9 +76,11 @@ that brings this table; the top's placement is at the SS corner in the
 - The top's own logic synthesizes to 38,862 cells against the
   specification's ceiling of 36,000; the specification's RTL freeze section
   states the excess.
-- The project's own checks (`make -k checks`) have run on the routed
-  partition only for the clock slew; scan shift, MBIST, flat timing and
-  power ratios on routed netlists wait for the routed top.
+- The project's own checks have run on the routed partition alone: the
+  clock-slew check (46.7 ps at SS), the scan shift through all 16 chains
+  of the final netlist (pass) and the four-state run (pass). MBIST, flat
+  timing, the power ratios and every check of the top wait for the routed
+  top.
 - The partition's final layout picture shows rows full of fillers, not the
   wiring.
 - Four top-level mutants survive and look port-equivalent, and seven
