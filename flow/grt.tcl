@@ -30,7 +30,11 @@ estimate_parasitics -global_routing
 if {![info exists grt_repair_setup] || $grt_repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+# A level may leave hold to the routed database where repair here does not
+# finish in the run's time
+if {![info exists grt_repair_hold] || $grt_repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_grt_congestion_timing.rpt

@@ -84,4 +84,9 @@ set grt_adjustment 0.25
 # for 40 minutes with the worst path unchanged, and an iteration bound did
 # not stop it: the top skips it here, and its misses are routed and listed
 set grt_repair_setup 0
+# Hold repair on the global routes inserted 2,900 buffers in 620 iterations
+# over 90 minutes, mostly at the feed-through's east outputs, and had not
+# ended; the top leaves hold to the routed database, where the misses are
+# listed
+set grt_repair_hold 0
 set grt_layer_adjustments {}
