@@ -203,6 +203,48 @@ proc tree_leaf_nets {net} {
   }
   return $leaves
 }
+# The buffer's point moved onto the nearest power strap of the rails'
+# grid. At the row's end beside the SRAM, the rail reaches the first strap
+# 2.6 to 3 um away from one side only, and the partition's SRAM clock
+# buffers there read 0.45% of static drop against the partition's 0.3%.
+# Straps over the SRAM itself and its halo carry no rows.
+set rail_strap_layer M5
+proc strap_point {point master macro} {
+  global block rail_strap_layer macro_halo
+  set keepout [$macro getBBox]
+  set halo [ord::microns_to_dbu [lindex $macro_halo 0]]
+  set x [lindex $point 0]
+  set y [lindex $point 1]
+  set best ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "POWER"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $rail_strap_layer} {
+          continue
+        }
+        if {$y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        set strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$strap_x >= [$keepout xMin] - $halo && $strap_x <= [$keepout xMax] + $halo} {
+          continue
+        }
+        if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+          set best $strap_x
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no $rail_strap_layer power strap crosses y [ord::dbu_to_microns $y]"
+  }
+  puts [format "cts: clock buffer point moved %.2f um onto the %s strap at x %.2f" \
+    [ord::dbu_to_microns [expr {abs($best - $x)}]] $rail_strap_layer [ord::dbu_to_microns $best]]
+  return [list [expr {$best - [$master getWidth] / 2}] $y]
+}
 foreach entry $sram_clocks {
   lassign $entry inst net_name
   set point [center [[$inst findITerm clk] getBBox]]
@@ -238,7 +280,7 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  move_to $buffer $point
+  move_to $buffer [strap_point $point [$buffer getMaster] $inst]
   puts [format "cts: %s clock on its own buffer from %s, beside leaf buffer %s %.1f um away" [$inst getName] [$parent getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 
