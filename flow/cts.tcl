@@ -366,6 +366,16 @@ read_constraints
 set_clock_wire_rc
 estimate_parasitics -placement
 
+# Where the flow balances, long wires are repaired before the arrivals are
+# read: repair after balancing put three wire buffers (150 ps at SS) on the
+# root's branch to one clock gate and one on another, and the feed-through
+# registers then stood 180 ps ahead of the partitions
+if {[llength $balanced_clocks]} {
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # 7. Balancing. Below each clock's root, every subtree whose sinks are all
 # registers (or all hardened blocks) is a group, and sinks of different
 # kinds on one net form a group each. A block's sinks count with its
@@ -557,12 +567,21 @@ if {[llength $balanced_clocks]} {
       dict set step $name [list $mean $count]
       incr changed
     }
+    # Delay buffers stand where legalization puts them before they are
+    # measured
+    detailed_placement
     estimate_parasitics -placement
     if {!$changed} {
       break
     }
   }
   set means [lmap group $groups {group_mean $group}]
+  foreach group $groups mean $means {
+    lassign $group driver sinks kind
+    set arrivals [lmap iterm $sinks {get_property [sta_pin $iterm] arrival_max_rise}]
+    puts [format "cts: group at %s balanced to %.1f ps, its sinks from %.1f to %.1f ps" [$driver getName] $mean \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
   puts [format "cts: %d groups balanced to %.1f ps, from %.1f to %.1f ps" [llength $groups] $target \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }

@@ -47,6 +47,11 @@ source flow/floorplan_$design.tcl
 # Pins by level, placed on the final rows and tracks
 source flow/pins_$design.tcl
 
+# Cells that a level places by hand, next to their pins
+if {[file exists flow/preplace_$design.tcl]} {
+  source flow/preplace_$design.tcl
+}
+
 # Report
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -79,6 +79,9 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py
 		-rd out_file=$(BUILD)/$*/6_final.gds,6_final_gds)
 $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(PARTITION)/6_final.gds
 
+# The top's feed-through registers are placed by hand with its floorplan
+$(BUILD)/$(TOP)/2_floorplan.odb: flow/preplace_$(TOP).tcl
+
 # The top reads the partition's abstract and timing views
 $(BUILD)/$(TOP)/2_floorplan.odb: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 $(BUILD)/$(TOP)/2_floorplan.odb: $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib

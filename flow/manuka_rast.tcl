@@ -37,6 +37,14 @@ set pin_sides {
   south {M5} {scan_clk test_mode scan_en scan_in* scan_out* mbist_*}
 }
 
+# Feed-through registers by bit, fixed in the strip's rows nearest their
+# pins before placement: the west stage at the west edge, the east stage's
+# output register at the east edge with its skid register beside it
+set feed_stages {
+  west ftw_data {u_feed.u_east.in_data[%d]_reg}
+  east fte_data {fte_data[%d]_reg u_feed.u_east.skid_data[%d]_reg}
+}
+
 # Scan
 set scan_chain_count 20
 set partition_chain_count 16
@@ -78,15 +86,8 @@ set balance_tolerance 10
 set balance_limit 30
 
 # Global routing: a quarter of each layer's tracks held back, as the
-# platform does
+# platform does. Setup and hold repair there had stalled on the
+# feed-through while its west stage stood at the east end; with the stages
+# at their pins they run again.
 set grt_adjustment 0.25
-# Setup repair on the global routes stalled at -418 ps on the feed-through
-# for 40 minutes with the worst path unchanged, and an iteration bound did
-# not stop it: the top skips it here, and its misses are routed and listed
-set grt_repair_setup 0
-# Hold repair on the global routes inserted 2,900 buffers in 620 iterations
-# over 90 minutes, mostly at the feed-through's east outputs, and had not
-# ended; the top leaves hold to the routed database, where the misses are
-# listed
-set grt_repair_hold 0
 set grt_layer_adjustments {}

@@ -10,7 +10,8 @@ set_io_pin_constraint -pin_names [port_names {clk ctl_clk rst_n ctl_rst_n gs_* p
   -region [format "top:0-%.3f" $west_part]
 
 # Feed-through, across the strip only
-set strip_bottom [expr {$y0 + $partition_height + [lindex $macro_halo 1]}]
+# (the strip starts above the partitions, which stand on the south channel)
+set strip_bottom [expr {$y0 + $south_channel + $partition_height + [lindex $macro_halo 1]}]
 set height [microns [$die dy]]
 set_io_pin_constraint -pin_names [port_names {ftw_*}] -region [format "left:%.3f-%.3f" $strip_bottom $height]
 set_io_pin_constraint -pin_names [port_names {fte_*}] -region [format "right:%.3f-%.3f" $strip_bottom $height]
