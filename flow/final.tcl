@@ -18,6 +18,21 @@ foreach object [concat [$block getNets] [$block getInsts]] {
   }
 }
 
+# Nets and instances share one namespace in Verilog: a net named as an
+# instance (the scan lockup latches' outputs) gets a suffix, since
+# sign-off's netlist reader stops at the clash
+set inst_names [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $inst_names $name]} {
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net"
+  }
+}
+
 # Fillers, decaps first, in each threshold flavour's rows
 filler_placement $filler_cells
 check_placement -verbose

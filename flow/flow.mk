@@ -39,7 +39,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/floorpl
 	$(call run_stage,$*,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
 # Power grid
-$(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl flow/pdn_%.tcl flow/%.tcl $(flow_common)
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl flow/bump_points.tcl flow/pdn_%.tcl flow/%.tcl $(flow_common)
 	$(call run_stage,$*,$(OPENROAD) flow/pdn.tcl,2_pdn)
 
 # Global placement and scan chains
@@ -65,11 +65,14 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/4_cts.odb flow/grt.tcl flow/report.tcl flow/%.t
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 	$(call run_stage,$*,$(OPENROAD) flow/route.tcl,5_route)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl flow/report.tcl constraints/%.sdc $(flow_common)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl flow/route_image.py flow/report.tcl constraints/%.sdc $(flow_common)
 	$(call run_stage,$*,FLOW_CORNERS="ss ff" $(OPENROAD) flow/final.tcl,6_final)
 	$(call run_stage,$*,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/$*/6_final.def \
 		-rd lefs="$(image_lefs) $(if $(filter $(TOP),$*),$(abspath $(BUILD)/$(PARTITION)/views/$(PARTITION).lef))" \
 		-rd image=$(BUILD)/$*/6_final.png -rd width=800,6_final_image)
+	$(call run_stage,$*,klayout -zz -r flow/route_image.py -rd def_file=$(BUILD)/$*/6_final.def \
+		-rd lefs="$(image_lefs) $(if $(filter $(TOP),$*),$(abspath $(BUILD)/$(PARTITION)/views/$(PARTITION).lef))" \
+		-rd image=$(BUILD)/$*/6_final_route.png -rd width=1400,6_final_route_image)
 
 kit_gds := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py

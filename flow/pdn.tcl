@@ -23,4 +23,10 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# A level with bumps writes their feed points on its grid
+if {[info exists bump_points_after_grid] && $bump_points_after_grid} {
+  source flow/bump_points.tcl
+  write_bump_points [ord::get_db_block] $out/bumps.txt
+}
+
 write_db $out/2_pdn.odb

@@ -43,23 +43,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name partition -macro -cells $hardened_blocks -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Feed points for the IR analysis: each bump's 16 um pad lands on the M9
-# strap of its net (VDD west of the bump's centre, VSS east), so the strap
-# is fed at five points along the pad
-set file [open $out/bumps.txt w]
-set dbu [$block getDbUnitsPerMicron]
-set shift [expr {$m9_spacing / 2.0 + $m9_width / 2.0}]
-for {set i 0} {$bump_offset + $i * $bump_pitch < [$die xMax] / double($dbu)} {incr i} {
-  for {set j 0} {$bump_offset + $j * $bump_pitch < [$die yMax] / double($dbu)} {incr j} {
-    set x [expr {$bump_offset + $i * $bump_pitch}]
-    set y [expr {$bump_offset + $j * $bump_pitch}]
-    foreach dy {-8 -4 0 4 8} {
-      if {($i + $j) % 2} {
-        puts $file [format "VSS M9 %.3f %.3f" [expr {$x + $shift}] [expr {$y + $dy}]]
-      } else {
-        puts $file [format "VDD M9 %.3f %.3f" [expr {$x - $shift}] [expr {$y + $dy}]]
-      }
-    }
-  }
-}
-close $file
+# Feed points for the IR analysis, written after the grid is built
+# (flow/bump_points.tcl)
+set bump_points_after_grid 1
