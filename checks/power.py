@@ -256,7 +256,10 @@ def feedthrough_cells(design):
     def sinks(net, found):
         for instance, pin, _ in loads.get(net, []):
             if netlist.is_buffer(instance.master) or netlist.is_inverter(instance.master):
-                sinks(instance.pins["Y"][0], found)
+                # A buffer whose output the netlist leaves unconnected has
+                # no sinks
+                for output in instance.pins.get("Y", []):
+                    sinks(output, found)
             else:
                 found.add(instance.name)
         return found

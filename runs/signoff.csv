@@ -8,15 +8,15 @@ tile_renderer,bench_render_cycles,289493
 tile_renderer,bench_splat_tiles,8848
 tile_renderer,bench_workload_end_ns,267587
 tile_renderer,bench_workload_start_ns,14581
-tile_renderer,cell_area_um2,4641.35
+tile_renderer,cell_area_um2,4641.57
 tile_renderer,core_area_um2,17555
 tile_renderer,die_area_um2,18168
 tile_renderer,excepted_endpoints,0
 tile_renderer,exceptions,3
-tile_renderer,hold_slack_ns,0.005454
+tile_renderer,hold_slack_ns,0.007083
 tile_renderer,period_ns,0.938
-tile_renderer,power_mw,38.7448
-tile_renderer,setup_slack_ns,0.02142
+tile_renderer,power_mw,38.7517
+tile_renderer,setup_slack_ns,0.025095
 tile_renderer,synth_cells,29867
 tile_renderer,timed_endpoints,26316
-tile_renderer,wire_length_um,183687
+tile_renderer,wire_length_um,183736

@@ -9,82 +9,101 @@ to back in two pixel lanes. Pixels leave on a 64-bit AXI4-Stream. The top
 `manuka_rast` also carries the feature extractor's 512-bit bus from west to
 east and holds the AXI4-Lite configuration registers.
 
-![partition after routing](runs/tile_renderer_final.png)
+![partition after routing: signal and clock wires on M3 to M6](runs/tile_renderer_final_route.png)
 
-The design is **not signed off**. The RTL is frozen (commit a73c9c9). The
-partition `tile_renderer` is routed to GDS and passes 26 of the 27 checks of
-its full sign-off run; it fails on IR drop. The top is placed with its clock
-tree built and balanced against the partitions and routes globally without
-overflow, but it has no routed database and no sign-off run yet. The table
-below names the run behind each figure.
+The design is **not signed off**. The RTL is frozen (commit a73c9c9).
+
+- The partition `tile_renderer` is **signed off**: its third pass (flow of
+  commit 25af9e2, record `runs/partition_third_pass.rst`) gave SIGNOFF PASS
+  in a full run of `signoff run signoff/tile_renderer.toml`, 26 checks
+  passed, with IR drop now 0.24% against 0.3%.
+- The top `manuka_rast` is routed to GDS for the first time (run A, record
+  `runs/top_first_route.rst`) and has been through its full sign-off run,
+  which fails: timing (setup -209 ps, hold -55 ps in `func`, -302 ps in
+  `shift`), clock port skew and slew, electrical slew at the root clock
+  mux, IR drop (2.81% against 2.1%), the RTL comparison and the partition
+  level. Each miss has a row in `signoff/pending`. Run A holds the
+  partition of the second pass; the top has not yet been rebuilt on the
+  signed-off partition.
+- A second top run (C) with the feed-through's registers at their pins
+  and corrected clock balancing improved hold after the tree from -65 to
+  -7 ps, and then failed to converge in global routing at the strip's two
+  ends; it was stopped and its figures are recorded.
+
+The table names the run behind each figure.
 
 ## Targets and results
 
-Partition figures come from the flow and bench of commit 4a9e223 (record
-`runs/partition_second_pass.rst`, with a row in `runs/signoff.csv`). Top
-figures come from the RTL of a73c9c9 and the flow scripts of the commit
-that brings this table; the top's placement is at the SS corner in the
-`func` mode with ideal clocks, 5% OCV derates and 28 ps of uncertainty.
+Partition figures come from the partition's third pass (flow of commit
+25af9e2, sign-off on 17764ad, `runs/partition_third_pass.rst`, with its row
+in `runs/signoff.csv`). Top figures come from run A
+(`runs/top_first_route.rst`): the RTL of a73c9c9, the flow of 4096b26 to
+routing and 17764ad for the final stage, and sign-off on 17764ad. Own
+checks (`checks/`) ran on run A's top with the second pass's partition
+unless the row says otherwise.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
-| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | `signoff --only design,bench` |
+| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | full runs |
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 93.3% / 90.0% | partition: full run; top: `signoff --only mutants` |
-| coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | `signoff --only coverage` (in CI) |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | pass (figures in the run's report) | full runs |
+| coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | full runs; `signoff --only coverage` in CI |
 | no unknown control output after reset | none | -- | none | `tests/xcheck/run.sh` |
 | cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,867 | 38,862 of its own (over the ceiling) | `make synth` |
 | outline | 2:1 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
-| utilization | 54% (partition) | 54.8% | 65% with the partitions | `make place` |
-| setup / hold slack | 0 | +21.4 / +5.5 ps (sign-off) | -94.1 / -65.3 ps after the clock tree (flow) | partition: full run; top: `make cts-manuka_rast` |
-| clock slew, every tree pin, every corner | 60 ps | 46.7 ps at SS | not measured | `checks/clock_slew.py` |
-| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | not run | `checks/scan_shift.py` |
-| SLVT share | at most 32% | 0.0% | 0.0% | `make place` |
-| scan chain length | at most 400 | 256 to 257 (16 chains) | 340 to 341 (20 chains) | `make place` |
-| IR drop | 0.3% partition, 2.1% top | 0.45% (fails) | not run | full run |
-| DRC, LVS | clean | DRC 0, LVS pass | not run | full run |
-| power | -- | 38.7 mW on the workload | not run | full run |
-| sign-off | SIGNOFF PASS | FAIL: 26 of 27 checks, IR open | not run | full run |
-| idle and one-partition power ratios | 15% and 40% | not measured on routed netlists | not measured | -- |
+| utilization | 54% (partition) | 54.8% | 66% with the partitions | full runs |
+| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func -208.8 / -54.7 ps; shift hold -302.2 ps | full runs |
+| flat timing across the hierarchy, func | 0 | -- | setup -242.1 ps (SS), hold -47.9 ps (FF) | `checks/flat_timing.tcl` |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | port skew 106.4 ps (fails) | full runs |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off) | 62.8 ps at TT on 7 of 6,816 pins (fails) | full runs |
+| scan shift through every chain, final netlist | pass | pass (16 chains) | pass (20 chains with the partitions' 64) | `checks/scan_shift.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass | `checks/mbist_netlist.py` |
+| SLVT share | at most 32% | 0.0% | 0.0% | `checks/targets.py` |
+| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | `checks/targets.py` |
+| IR drop | 0.3% partition, 2.1% top | 0.24% | 2.81% VDD, 2.56% VSS (fails) | full runs; top `--only ir` with the corrected bump points |
+| DRC, LVS | clean | DRC 0, LVS pass | LVS pass; DRC see `runs/top_first_route.rst` | full runs |
+| power | -- | 38.75 mW on the workload | see `runs/top_first_route.rst` | full runs |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | FAIL | full runs |
+| idle and one-partition power ratios | 15% and 40% | -- | see `runs/top_first_route.rst` | `checks/power.py` |
 
 ## Open items
 
-- Partition IR drop: 0.45% on VDD and 0.41% on VSS against 0.3%. The worst
-  drop is at the clock buffers that now drive the pixel buffers' SRAM clock
-  pins; they stand in the core's top row, whose rail reaches the M5 straps
-  only through its ends. The first pass (0.24%) had no switching cell
-  there. The fix is a strap connection for the top row or a keep-out for
-  switching cells, in a new partition run.
-- Top global routing overflowed in the first run. With the partitions flush with the core's
-  south edge, the wires to their south-edge scan and BIST pins had no
-  horizontal tracks and 710 global-routing cells overflowed at the foot of
-  every channel. The top now has an 8 um routing channel under the
-  partitions (the die grew from 497.88 x 248.94 to 514.08 x 257.04 um), and
-  its global route ends with 0 overflow (14.5% of the tracks used, M7 0.3%).
-  On the global routes the top misses setup by 490 ps and hold by 92 ps
-  before repair. Setup repair there stalled at -418 ps on the feed-through
-  for 40 minutes (the west stage's registers stand away from the west pins
-  and are clocked 180 ps before the mean), so the top's global-route stage
-  now skips it; hold repair and detailed routing follow, and no top stage
-  after global routing has finished yet.
-- Top clock tree: the flow builds the partitions a tree of their own and
-  balances every register group against their internal latency (276 ps at
-  SS from the partition's view) with delay buffers. The groups end between
-  922 and 1,000 ps at SS, one group overshoots the target by 77 ps, and
-  after repair the top misses setup by 94 ps (655 endpoints, mostly the
-  feed-through's east stage) and hold by 65 ps.
-- The top's own logic synthesizes to 38,862 cells against the
-  specification's ceiling of 36,000; the specification's RTL freeze section
-  states the excess.
-- The project's own checks have run on the routed partition alone: the
-  clock-slew check (46.7 ps at SS), the scan shift through all 16 chains
-  of the final netlist (pass) and the four-state run (pass). MBIST, flat
-  timing, the power ratios and every check of the top wait for the routed
-  top.
-- The partition's final layout picture shows rows full of fillers, not the
-  wiring.
-- Four top-level mutants survive and look port-equivalent, and seven
-  partition-level survivors are argued equivalent at the ports next to the
+- Top timing (run A). The worst setup path is the feed-through's west
+  input: every bit's three registers stood at the east end, so each
+  `ftw_data` input crosses the die to its first register (-208.8 ps at SS,
+  1,207 endpoints). Run C places the stages at their pins as the plan
+  says; its global routing then did not converge at the strip's ends,
+  where the through-wires, pin escapes, registers and 9,278 hold buffers
+  meet. The next run spreads each stage over a wider band and keeps the
+  pins' escape free.
+- Top hold: -24 to -55 ps in `func` (8 to 120 endpoints), and -302 ps in
+  `shift` (1,219 endpoints at SS; the worst from `count[26]_reg` into
+  `axil_rdata[26]_reg`, a path that shift mode times on the one scan
+  clock). Run A had no
+  hold repair after global routing; run C's tree ends at -6.8 ps.
+- Top clock: port skew 106 ps against 46.9, clock slew 62.8 ps at 7 pins
+  at TT, and 321 pins over the slew limit at SS, the worst at the clones
+  of the root clock mux (1.19 ns at the scan-clock input of
+  `clone_2__69035_`). The tree builder moves and clones the root mux, and
+  the AND of `scan_clk` and `test_mode` drives the three clones across the
+  die without a buffer (99.5 fF against 92.2 in shift mode).
+- Top IR drop: 2.81% on VDD and 2.56% on VSS against 2.1%, inside the
+  partitions (worst in u_tile0 at 112, 103 um), fed from the bumps through
+  M9, M8, M7 and the partitions' M6. The grid above the partitions needs
+  more metal.
+- Top RTL comparison: 1,458 of 6,712 registers and 396 partition inputs
+  compare unequal because 794 registers of the RTL find no partner in the
+  netlist, mostly the projection unit's two-dimensional hold registers and
+  the multiplier carries (`u_proj.a2_hold_q[0][100]_reg` and the like).
+  The bench passes on the same final netlist (`gatesim`), and the final
+  netlist equals the synthesized one (`equiv`). The register naming of
+  synthesis has to match the RTL reader's for these.
+- Top cells: 38,862 against the specification's ceiling of 36,000 (stated
+  in the specification's RTL freeze section).
+- The project's power-ratio check on the routed netlists: see the run
+  record for its result.
+- Four top-level mutants survive and look port-equivalent, and the
+  partition's survivors are argued equivalent at the ports next to the
   bench's checks; two need an SRAM model with faults to show.
 
 ## Layout of the repository
