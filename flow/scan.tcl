@@ -243,14 +243,15 @@ proc stitch_scan_chains {chain_count chain_limit report} {
 
 # A lockup latch after a chain's last flop of one domain: transparent
 # while that flop's clock is low, so the next domain's flop takes the old
-# bit whatever the skew between the trees
+# bit whatever the skew between the trees. Its output net has a name of
+# its own, since Verilog gives nets and instances one namespace.
 proc insert_lockup {block flop net number} {
   global lockup_master
   set master [[ord::get_db] findMaster $lockup_master]
   set latch [odb::dbInst_create $block $master "scan_lockup_$number"]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-  set output [odb::dbNet_create $block "scan_lockup_$number"]
+  set output [odb::dbNet_create $block "scan_lockup_net_$number"]
   [$latch findITerm Q] connect $output
   $latch setLocation {*}[$flop getLocation]
   $latch setPlacementStatus PLACED

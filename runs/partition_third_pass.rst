@@ -79,3 +79,9 @@ partition.
 Its figures are in ``runs/signoff.csv``. The top of this session (run A in
 ``runs/top_first_route.rst``) still holds the second pass's partition; a
 top built on this pass's views is the next run.
+
+Own checks on this pass's final netlist, with sign-off's extracted
+parasitics: the clock-slew check (``checks/clock_slew.py``, every pin of
+the tree, three modes) passes at 47.1 ps at SS, 43.3 at TT and 41.9 at FF
+on 4,763 pins; the scan shift (``checks/scan_shift.py``) passes through all
+16 chains (256 to 257 flops, 457 cycles at 10 ns).

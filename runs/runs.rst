@@ -132,3 +132,36 @@ routing, so they are not measured yet.
      - 29,867 synthesized
      - 4,641
      - 55%
+   * - :doc:`partition_third_pass`
+     - tile_renderer
+     - GDS, full sign-off, SIGNOFF PASS
+     - +25.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,642
+     - 55%
+   * - :doc:`top_first_route`, run A
+     - manuka_rast
+     - GDS, full sign-off (fails)
+     - -208.8
+     - -41,120
+     - -54.7
+     - 0
+     - 0
+     - 38,862 synthesized
+     - 85,510 with partitions and SRAMs
+     - 66%
+   * - :doc:`top_first_route`, run C
+     - manuka_rast
+     - clock tree; global routing stopped
+     - -171.7 (flow)
+     - -799.6 (flow)
+     - -6.8 (flow)
+     - 5,003 in a 5-iteration probe
+     - --
+     - 38,862 synthesized
+     - 85,575 with partitions and SRAMs
+     - 66%

@@ -52,7 +52,54 @@ M6 124,136 and M7 1,894 um.
 Run A: sign-off
 ---------------
 
-SIGNOFF_TOP_PLACEHOLDER
+``signoff run signoff/manuka_rast.toml -j 6`` on commit 17764ad's
+configuration as it stood at the start of the run gave SIGNOFF FAIL with
+22 checks passed and 8 failed (1 h 49 min on 6 cores, the DRC finishing last). The
+configuration then gained the ``[[allow]]`` entries and the corrected bump
+feed points of 17764ad, and ``--only ir,structure`` ran again on the same
+layout.
+
+Passed: ``lock``, ``design``, ``bench`` (17 of 17), ``coverage`` (99.5% of
+lines, 99.1% of branches), ``mutants`` (93.3%, control 90.0%),
+``gatesim``, ``size``, ``equiv``, ``crossings``, ``placement``, ``macros``,
+``grid``, ``routing``, ``power``, ``drc`` (0, with 133,618 markers in the
+18 rules that stock blocks break too, on 271 of 1,352 windows), ``lvs``,
+``corners``, ``parasitics``, ``sdc``, ``constrained``, ``exceptions``,
+``goals``.
+
+Failed, each with a row in ``signoff/pending``:
+
+- ``slack``: setup -208.8 ps at SS in ``func`` and ``mbist``
+  (``ftw_data[101]`` into its west register, 1,207 endpoints; -126.0 ps at
+  TT, -78.6 ps at FF); hold -24.0, -37.8 and -54.7 ps at SS, TT and FF in
+  ``func`` (8, 26 and 120 endpoints); hold -302.2 ps in ``shift`` at SS
+  (``count[26]_reg`` into ``axil_rdata[26]_reg``, 1,219 endpoints).
+- ``clocks``: port skew 106.4 ps at SS against 46.9 (the feed-through's
+  registers clocked 106 ps ahead of the mean), 91.3 at TT and 83.7 at FF;
+  clock slew 62.8 ps at TT on 7 of 6,816 pins against 60. Latency
+  1,047.5 ps at SS.
+- ``electrical``: slew up to 1.19 ns on 321 pins at SS against 0.32 ns, the
+  worst at the scan-clock input of the tree builder's clones of the root
+  clock mux, which the AND of ``scan_clk`` and ``test_mode`` drives across
+  the die without a buffer (99.5 fF against 92.2 in ``shift``).
+- ``ir``: in the full run an error, since the bump feed points then fell on
+  the other net's M9 strap; with the corrected points 2.81% (19.7 mV) on
+  VDD in ``u_tile0`` at (112.0, 103.0) um and 2.56% (17.9 mV) on VSS in
+  ``u_tile2``, against 2.1%.
+- ``rtl``: 1,458 of 6,712 registers and 396 partition inputs compare
+  unequal; 794 registers of the RTL find no partner in the netlist (the
+  projection unit's two-dimensional hold registers, such as
+  ``u_proj.a2_hold_q[0][100]_reg``, and the multipliers' carries).
+- ``structure``: in the full run the lockup latch, the two always-OKAY
+  response outputs and 93 ignored inputs were not yet listed; with the
+  ``[[allow]]`` entries the ``--only`` run passes (7 of 7).
+- ``levels``: the partition run in this build was the second pass, which
+  failed on IR.
+- ``record``: the run was made without ``--record``.
+
+Power on the workload: 184.66 mW, of which the four partitions and the
+four splat-table SRAMs (macros) 173.39 mW, the top's clock 3.75 mW and
+leakage 0.68 mW.
 
 Run C: the feed-through at its pins
 -----------------------------------

@@ -46,7 +46,7 @@ unless the row says otherwise.
 |---|---|---|---|---|
 | testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | full runs |
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | pass (figures in the run's report) | full runs |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 93.3% / 90.0% | full runs |
 | coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | full runs; `signoff --only coverage` in CI |
 | no unknown control output after reset | none | -- | none | `tests/xcheck/run.sh` |
 | cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,867 | 38,862 of its own (over the ceiling) | `make synth` |
@@ -54,16 +54,16 @@ unless the row says otherwise.
 | utilization | 54% (partition) | 54.8% | 66% with the partitions | full runs |
 | setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func -208.8 / -54.7 ps; shift hold -302.2 ps | full runs |
 | flat timing across the hierarchy, func | 0 | -- | setup -242.1 ps (SS), hold -47.9 ps (FF) | `checks/flat_timing.tcl` |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | port skew 106.4 ps (fails) | full runs |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off) | 62.8 ps at TT on 7 of 6,816 pins (fails) | full runs |
-| scan shift through every chain, final netlist | pass | pass (16 chains) | pass (20 chains with the partitions' 64) | `checks/scan_shift.py` |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 1,047.5 ps, 367.6 ps, port skew 106.4 ps (fails) | full runs |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | 62.8 ps at TT on 7 of 6,816 pins (fails) | full runs; `checks/clock_slew.py` |
+| scan shift through every chain, final netlist | pass | pass (16 chains, third pass) | pass (20 chains with the partitions' 64) | `checks/scan_shift.py` |
 | MBIST on all 28 SRAMs, final netlists | pass | -- | pass | `checks/mbist_netlist.py` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `checks/targets.py` |
 | layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | `checks/targets.py` |
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 2.81% VDD, 2.56% VSS (fails) | full runs; top `--only ir` with the corrected bump points |
-| DRC, LVS | clean | DRC 0, LVS pass | LVS pass; DRC see `runs/top_first_route.rst` | full runs |
-| power | -- | 38.75 mW on the workload | see `runs/top_first_route.rst` | full runs |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | FAIL | full runs |
+| DRC, LVS | clean | DRC 0, LVS pass | DRC 0 (271 of 1,352 windows), LVS pass | full runs |
+| power | -- | 38.75 mW on the workload | 184.66 mW on the workload (macros 173.39 mW) | full runs |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | FAIL: 22 passed; slack, clocks, electrical, ir, rtl, structure, levels, record fail | full runs |
 | idle and one-partition power ratios | 15% and 40% | -- | see `runs/top_first_route.rst` | `checks/power.py` |
 
 ## Open items
