@@ -370,7 +370,7 @@ estimate_parasitics -placement
 # read: repair after balancing put three wire buffers (150 ps at SS) on the
 # root's branch to one clock gate and one on another, and the feed-through
 # registers then stood 180 ps ahead of the partitions
-if {[llength $balanced_clocks]} {
+if {[llength $balanced_clocks] && [info exists balance_repair_first] && $balance_repair_first} {
   repair_design
   detailed_placement
   estimate_parasitics -placement
@@ -568,8 +568,10 @@ if {[llength $balanced_clocks]} {
       incr changed
     }
     # Delay buffers stand where legalization puts them before they are
-    # measured
-    detailed_placement
+    # measured (where long wires are repaired first)
+    if {[info exists balance_repair_first] && $balance_repair_first} {
+      detailed_placement
+    }
     estimate_parasitics -placement
     if {!$changed} {
       break

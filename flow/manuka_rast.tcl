@@ -39,7 +39,11 @@ set pin_sides {
 
 # Feed-through registers by bit, fixed in the strip's rows nearest their
 # pins before placement: the west stage at the west edge, the east stage's
-# output register at the east edge with its skid register beside it
+# output register at the east edge with its skid register beside it.
+# Off: with it (run C) global routing did not converge at the strip's two
+# ends, so the reported top (run A) and this flow leave the registers to
+# the placer until the stages are spread over a wider band.
+set feed_preplace 0
 set feed_stages {
   west ftw_data {u_feed.u_east.in_data[%d]_reg}
   east fte_data {fte_data[%d]_reg u_feed.u_east.skid_data[%d]_reg}
@@ -84,10 +88,17 @@ set cts_insertion_delay 0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_limit 30
+# Long-wire repair before the arrivals are read, and legalization before
+# each measurement (run C); off as in the reported run A
+set balance_repair_first 0
 
 # Global routing: a quarter of each layer's tracks held back, as the
-# platform does. Setup and hold repair there had stalled on the
-# feed-through while its west stage stood at the east end; with the stages
-# at their pins they run again.
+# platform does. Setup repair there stalled at -418 ps on the feed-through
+# for 40 minutes, and hold repair inserted 2,900 buffers in 90 minutes
+# without ending, while the west stage stands at the east end: the top
+# skips both here (run A) and its misses are routed and listed. Run C,
+# with the stages at their pins, turned both on.
 set grt_adjustment 0.25
+set grt_repair_setup 0
+set grt_repair_hold 0
 set grt_layer_adjustments {}

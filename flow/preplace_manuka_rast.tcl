@@ -6,6 +6,11 @@
 # bit's wire crosses the strip straight, and each bit's registers stand
 # in the rows nearest its pins, fixed before global placement.
 
+if {!$feed_preplace} {
+  puts "preplace: feed-through left to the placer (feed_preplace 0)"
+  return
+}
+
 # Feed-through pins spread evenly over the strip's height, each fte_
 # port at the height and on the layer of its ftw_ twin, alternating
 # between the two horizontal pin layers. The pin placer had packed them

@@ -18,7 +18,14 @@ reports.
   the flow of commit 515ccb6 on 7 threads: the feed-through's registers
   placed by hand at their pins, the clock balancing reading arrivals after
   long-wire repair and legalization, and setup and hold repair on the
-  global routes. It was stopped in global routing (below).
+  global routes. It was stopped in global routing (below). Its changes
+  stay in the flow behind the top's settings ``feed_preplace``,
+  ``balance_repair_first``, ``grt_repair_setup`` and ``grt_repair_hold``,
+  which the flow now sets as in run A, so that ``make signoff`` builds run
+  A's configuration. Two fixes differ from run A's build: the pins' strip
+  starts above the south channel (run A's feed-through pins could stand
+  from 192.8 um, beside the partitions' top end), and the lockup latch's
+  output net has a name of its own from the start.
 
 .. image:: manuka_rast_final_route.png
    :width: 700

@@ -28,7 +28,9 @@ The design is **not signed off**. The RTL is frozen (commit a73c9c9).
 - A second top run (C) with the feed-through's registers at their pins
   and corrected clock balancing improved hold after the tree from -65 to
   -7 ps, and then failed to converge in global routing at the strip's two
-  ends; it was stopped and its figures are recorded.
+  ends; it was stopped and its figures are recorded. Its changes stay in
+  the flow behind top settings that are off, so that `make signoff`
+  builds run A's configuration.
 
 The table names the run behind each figure.
 
