@@ -159,3 +159,28 @@ escapes, the registers' local wiring and the hold buffers meet (capacity
 each stage over a wider band and leave the pins' escape free, and
 constrain where the hold buffers of the port registers go; run C's
 figures decide nothing beyond that.
+
+Run A: the project's own checks
+-------------------------------
+
+``make -f checks/checks.mk checks`` on run A's final databases, with the
+second pass's partition and sign-off's extracted parasitics:
+
+- ``targets``: pass (SLVT 0%, utilization 65.5%, outline 514.080 x
+  257.040 um at 0.5, channels 8.37 um, pin sides, chains, routing layers).
+- ``scan_shift``: pass, 84 chains (the top's 20 and the partitions' 64),
+  23,231 scan flops, 256 to 341 flops a chain.
+- ``mbist_netlist``: pass, all 28 SRAMs with 5,120 enables each under BIST,
+  ``mbist_done`` after 5,126 cycles.
+- ``flat_timing``: fails in all six sessions: ``func`` setup -242.1 ps at
+  SS and -124.1 ps at FF, hold -24.0 ps at SS and -47.9 ps at FF;
+  ``shift`` hold -302.2 ps at SS and -203.4 ps at FF.
+- ``clock_slew``: fails: in ``func`` 209.1 ps at SS on 65 of 8,330 pins
+  (worst at ``clkbuf_block_2/A``, a buffer of the partitions' own tree at
+  the top), 184.8 ps at TT; in ``shift`` 1,190.5 ps at the root mux
+  clones' scan-clock input.
+- ``xcheck``: pass.
+- ``power`` (the ratios of idle and one-partition to full-load power): its
+  first call stopped on the tree builder's dummy clock loads, buffers whose
+  output the netlist leaves unconnected; with the fix it was run again and
+  its state at landing is in the README.

@@ -15,14 +15,18 @@ The design is **not signed off**. The RTL is frozen (commit a73c9c9).
 
 - The partition `tile_renderer` is **signed off**: its third pass (flow of
   commit 25af9e2, record `runs/partition_third_pass.rst`) gave SIGNOFF PASS
-  in a full run of `signoff run signoff/tile_renderer.toml`, 26 checks
-  passed, with IR drop now 0.24% against 0.3%.
+  in a full run of `signoff run signoff/tile_renderer.toml --record`, 26
+  checks passed, with IR drop now 0.24% against 0.3%. That run stood in a
+  second checkout of commit 17764ad whose `build` held the pass's files,
+  where `lock` had no locked copy to compare and read "not applicable";
+  the limits in `signoff/` are the unchanged copies that the main
+  checkout's runs compare.
 - The top `manuka_rast` is routed to GDS for the first time (run A, record
   `runs/top_first_route.rst`) and has been through its full sign-off run,
   which fails: timing (setup -209 ps, hold -55 ps in `func`, -302 ps in
   `shift`), clock port skew and slew, electrical slew at the root clock
-  mux, IR drop (2.81% against 2.1%), the RTL comparison and the partition
-  level. Each miss has a row in `signoff/pending`. Run A holds the
+  mux, IR drop (2.81% against 2.1%), the RTL comparison, the partition
+  level and the missing record row (the run was made without `--record`). Each miss has a row in `signoff/pending`. Run A holds the
   partition of the second pass; the top has not yet been rebuilt on the
   signed-off partition.
 - A second top run (C) with the feed-through's registers at their pins
@@ -50,14 +54,14 @@ unless the row says otherwise.
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 93.3% / 90.0% | full runs |
 | coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | full runs; `signoff --only coverage` in CI |
-| no unknown control output after reset | none | -- | none | `tests/xcheck/run.sh` |
+| no unknown control output after reset | none | -- | none (run again at landing: pass) | `tests/xcheck/run.sh` |
 | cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,867 | 38,862 of its own (over the ceiling) | `make synth` |
 | outline | 2:1 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
 | utilization | 54% (partition) | 54.8% | 66% with the partitions | full runs |
 | setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func -208.8 / -54.7 ps; shift hold -302.2 ps | full runs |
 | flat timing across the hierarchy, func | 0 | -- | setup -242.1 ps (SS), hold -47.9 ps (FF) | `checks/flat_timing.tcl` |
 | clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 1,047.5 ps, 367.6 ps, port skew 106.4 ps (fails) | full runs |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | 62.8 ps at TT on 7 of 6,816 pins (fails) | full runs; `checks/clock_slew.py` |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | sign-off: 62.8 ps at TT on 7 of 6,816 pins (fails); own check on every tree pin: 209.1 ps at SS in `func` (65 of 8,330 pins over, worst at the partitions' own tree root `clkbuf_block_2/A`), 1,190.5 ps in `shift` at the root mux clones (fails) | full runs; `checks/clock_slew.py` |
 | scan shift through every chain, final netlist | pass | pass (16 chains, third pass) | pass (20 chains with the partitions' 64) | `checks/scan_shift.py` |
 | MBIST on all 28 SRAMs, final netlists | pass | -- | pass | `checks/mbist_netlist.py` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `checks/targets.py` |
