@@ -76,7 +76,7 @@ partition.
   ``crossings``, ``electrical``, ``placement``, ``grid``, ``macros``,
   ``routing`` pass.
 
-Its figures are in ``runs/signoff.csv``. The top of this session (run A in
+Its figures are in ``runs/signoff.csv``. The routed top (run A in
 ``runs/top_first_route.rst``) still holds the second pass's partition; a
 top built on this pass's views is the next run.
 

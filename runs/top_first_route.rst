@@ -5,7 +5,7 @@ Two runs of the top ``manuka_rast`` on the frozen RTL (a73c9c9), both at
 the SS and FF corners with every test control left free in the flow's own
 reports.
 
-- **Run A** took the clock-tree database of the previous session on to GDS
+- **Run A** took the clock-tree database of the top's previous run (flow of 585fecf) on to GDS
   with the flow of commit 4096b26 on 8 threads: global routing, slew and
   wire repair, no setup or hold repair there (both had stalled on the
   feed-through), detailed routing, fillers, extraction and GDS. Its final
@@ -183,4 +183,4 @@ second pass's partition and sign-off's extracted parasitics:
 - ``power`` (the ratios of idle and one-partition to full-load power): its
   first call stopped on the tree builder's dummy clock loads, buffers whose
   output the netlist leaves unconnected; with the fix it was run again and
-  its state at landing is in the README.
+  its result is in the README.

@@ -54,7 +54,7 @@ unless the row says otherwise.
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 93.3% / 90.0% | full runs |
 | coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | full runs; `signoff --only coverage` in CI |
-| no unknown control output after reset | none | -- | none (run again at landing: pass) | `tests/xcheck/run.sh` |
+| no unknown control output after reset | none | -- | none (run again with the checks: pass) | `tests/xcheck/run.sh` |
 | cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,867 | 38,862 of its own (over the ceiling) | `make synth` |
 | outline | 2:1 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
 | utilization | 54% (partition) | 54.8% | 66% with the partitions | full runs |
