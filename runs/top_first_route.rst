@@ -182,5 +182,8 @@ second pass's partition and sign-off's extracted parasitics:
 - ``xcheck``: pass.
 - ``power`` (the ratios of idle and one-partition to full-load power): its
   first call stopped on the tree builder's dummy clock loads, buffers whose
-  output the netlist leaves unconnected; with the fix it was run again and
-  its result is in the README.
+  output the netlist leaves unconnected; with the fix it passes:
+  standard-cell power at full load 68.15 mW at TT, idle 7.2% of it and
+  one partition rendering 29.8% (limits 15% and 40%), no SRAM enable in
+  the three waiting partitions, and the feed-through at full traffic
+  17.4 mW (9,878 cells).

@@ -70,7 +70,7 @@ unless the row says otherwise.
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0 (271 of 1,352 windows), LVS pass | full runs |
 | power | -- | 38.75 mW on the workload | 184.66 mW on the workload (macros 173.39 mW) | full runs |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | FAIL: 22 passed; slack, clocks, electrical, ir, rtl, structure, levels, record fail | full runs |
-| idle and one-partition power ratios | 15% and 40% | -- | see `runs/top_first_route.rst` | `checks/power.py` |
+| idle and one-partition power ratios | 15% and 40% | -- | 7.2% and 29.8% of 68.15 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | `checks/power.py` |
 
 ## Open items
 
@@ -106,8 +106,6 @@ unless the row says otherwise.
   synthesis has to match the RTL reader's for these.
 - Top cells: 38,862 against the specification's ceiling of 36,000 (stated
   in the specification's RTL freeze section).
-- The project's power-ratio check on the routed netlists: see the run
-  record for its result.
 - Four top-level mutants survive and look port-equivalent, and the
   partition's survivors are argued equivalent at the ports next to the
   bench's checks; two need an SRAM model with faults to show.
