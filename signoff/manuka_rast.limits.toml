@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 18,000 cells of the top's own; this is a ceiling at twice that.
-cells = 36000
+# Planned size of the top's own logic, corrected at RTL freeze from the
+# first synthesis: 39,000 cells (the projection unit alone is about 25,000).
+# This is a ceiling at twice that.
+cells = 78000
 
 [limits]
 # 3% at 1.25 times full load is 2.4% at full load, shared between the
@@ -76,3 +78,10 @@ output_ns = [0.0, 1.030]
 figure = "render_cycles_ratio"
 value = "bench_render_cycles * bench_lanes / (64 * bench_splat_tiles)"
 max = 1.15
+
+# Outline at RTL freeze: the 2:1 rectangle that holds the four partitions,
+# their channels, the north strip and the splat-table SRAM block
+# (514.08 x 257.04 um).
+[[goal]]
+figure = "die_area_um2"
+max = 132140

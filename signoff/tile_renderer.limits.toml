@@ -32,3 +32,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the 2:1 rectangle at 54% utilization
+# (95.31 x 190.62 um).
+[[goal]]
+figure = "die_area_um2"
+max = 18170
