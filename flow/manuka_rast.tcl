@@ -6,6 +6,8 @@ set synth_options {-booth -extra-map +/choices/han-carlson.v}
 set abc_flavours {L}
 set abc_script flow/abc.script
 set clock_period_ps 938
+# Every RTL register keeps its own flip-flop and name
+set keep_registers 1
 
 # Floorplan. The outline is 2:1, wider than tall. The partitions stand in
 # one row along the south edge with plain channels between them, the

@@ -20,12 +20,31 @@ read_slang {*}$slang_args {*}$::env(FLOW_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers as in the RTL, where the level asks for it
+set keep_registers [expr {[info exists keep_registers] && $keep_registers}]
+if {$keep_registers} {
+  yosys proc
+  # Arrays word by word: the memory passes of generic synthesis widen the
+  # words and so rename the flip-flops (a2_hold_q[4][19] as a2_hold_q[0][127])
+  memory -nowiden
+  # Kept until the generic passes end, so that equal flip-flops, such as
+  # the broadcast register beside each partition, are not merged
+  setattr -set keep 1 {t:$*dff*}
+}
+
 # Generic synthesis, flattened within the level
 synth -top $design -flatten -noabc {*}$synth_options
 opt -purge
 
 # Registers are named after the signals they drive, so that netlists,
-# timing reports and equivalence agree on them
+# timing reports and equivalence agree on them. On one-bit nets a
+# register takes its own name rather than that of a one-bit port it
+# drives (u_recip_depth.load for phase_q[4][0]).
+if {$keep_registers} {
+  setattr -unset keep {t:$_*DFF*}
+  splitnets
+  opt_clean -purge
+}
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Flops from the primary flavour only. The reset synchronizers keep their
