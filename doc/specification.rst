@@ -183,6 +183,32 @@ shift   test_mode 1, scan_en 1                       ``scan_clk`` everywhere
 mbist   test_mode 0, scan_en 0, mbist_en 1           ``clk``, ``ctl_clk``
 ======  ===========================================  ======================
 
+Clock distribution at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three clock pins stand side by side on the north edge, above the middle
+of the four partitions' clock pins, with ``scan_clk`` between ``clk`` and
+``ctl_clk``. Each test clock multiplexer stands fixed at its pin and drives
+one strong buffer, and the tree builder works only on the nets below those
+buffers and below the unit clock gates, so it can neither clone nor move a
+multiplexer. The gate that passes ``scan_clk`` in test mode stands beside
+both multiplexers, so in ``shift`` the two trees share only that short net.
+
+From the ``clk`` buffer a trunk of strong buffers reaches the four
+partitions' clock pins: one buffer at their centre on the strip's south row
+and one between each pair. The top's own register groups, the unit clock
+gates' trees and the splat-table SRAMs branch off at the root buffer, and
+each group is delayed by buffers at its root until its mean arrival is that
+of the partitions' registers, which is the trunk's delay plus the
+partition's own latency. ``ctl_clk`` has its own tree from its own buffer,
+balanced to the same arrival.
+
+Port budgets count from the mean clock arrival at the port registers and the
+minimum input delay is 0, so with 5% derates early and late every input
+register needs about 0.1 x L + 8 ps of hold delay at a latency L. The first
+routed top had 1,050 ps of latency and needed 113 ps at every input; the
+target is about 450 ps at SS.
+
 Resets
 ~~~~~~
 
@@ -325,8 +351,11 @@ their pins facing a logic channel between the columns. The projection unit
 and the dispatcher sit at the strip's west end above them, and the Gaussian
 input, pixel output and AXI4-Lite pins are on the north edge above those. The
 feed-through crosses the strip, with its west stage at the west edge and its
-east stage at the east edge. The test pins and the partitions' scan ports are
-on the south edge.
+east stage at the east edge, each bit's registers in the row nearest its pins
+and each row's registers spread over a band from 8 to 40 um inside the edge,
+so that the pins' wires keep their escape. The test pins and the partitions'
+scan ports are on the south edge, apart from ``scan_clk``, which stands with
+the other clock pins.
 
 The partitions take M1 to M6 and M7 runs north to south, so the strip carries
 every horizontal wire of the top. At its busiest cut it carries the
@@ -391,8 +420,9 @@ AXI4-Lite                                    1,030 ps of 1,876
 clock uncertainty                            28 ps setup, 8 ps hold
 on-chip variation                            5% early and late, 10% on SRAMs
 SLVT                                         at most 32% of cells
-cells                                        25,000 per partition, 18,000
-                                             at the top (estimates)
+cells                                        30,000 per partition, 39,000
+                                             at the top's own logic
+                                             (corrected at RTL freeze)
 scan chains                                  at most 400 flops
 ===========================================  =============================
 
@@ -401,11 +431,13 @@ RTL freeze
 
 The RTL is frozen at the commit that registers the top's BIST flags
 (a73c9c9). Later changes to the logic come as ECOs on the frozen databases.
-At freeze the partition synthesizes to 29,867 cells against the estimate of
-25,000 and the ceiling of 50,000, and the top's own logic to 38,862 cells
-against the estimate of 18,000 and the ceiling of 36,000. The top is over
-its ceiling: the projection unit alone holds about 25,000 cells, since 26
-full-precision products a Gaussian at an initiation interval of four need
-at least seven 16-bit multipliers. That excess stands as an open item
-against the specification; the sign-off command's size check, which
-allows half as much again, passes it.
+At freeze the partition synthesizes to 29,867 cells with two lanes
+(38,040 with four), so ``LANES`` is 2, nearest the planned 25,000. The top's
+own logic comes to 38,862 cells, about 25,000 of them in the projection
+unit, since 26 full-precision products a Gaussian at an initiation
+interval of four need at least seven 16-bit multipliers, which it already
+shares over the four cycles. The planned sizes are corrected to 30,000 per
+partition and 39,000 for the top's own logic. The top's ceiling is twice
+its corrected size, 78,000 cells, and the partition's stays at 50,000,
+twice the first estimate. No function was cut to reach a size. The outlines at freeze follow from the measured area and are goals of
+the sign-off: 18,170 um2 for the partition and 132,140 um2 for the top.

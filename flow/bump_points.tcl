@@ -1,8 +1,9 @@
 # Feed points of the top's bumps for the IR analysis. Bumps stand on a
 # checkerboard of bump_pitch over the whole die, VDD where the column and
 # row numbers add up to an even number. Each bump's 16 um pad lands on the
-# M9 strap of its own net under it, which is fed at five points along the
-# pad, at the strap's centre line as the grid drew it. (Points computed
+# M9 straps of its own net that lie wholly under it, each fed at five
+# points along the pad, at the strap's centre line as the grid drew it.
+# A strap that the pad only partly covers is not fed. (Points computed
 # from the script's intended strap order fell on the other net's strap,
 # since the grid starts each M9 pair with VSS.)
 proc write_bump_points {block file_name} {
@@ -33,25 +34,26 @@ proc write_bump_points {block file_name} {
       set x [expr {($offset + $i * $bump_pitch) * $dbu}]
       set y [expr {($offset + $j * $bump_pitch) * $dbu}]
       set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-      set found ""
+      set found {}
       foreach strap [dict get $straps $net] {
         lassign $strap x0 y0 x1 y1
-        if {$x0 < $x + $half_pad && $x1 > $x - $half_pad && $y0 <= $y - $half_pad && $y1 >= $y + $half_pad} {
-          set found $strap
-          break
+        if {$x0 >= $x - $half_pad && $x1 <= $x + $half_pad && $y0 <= $y - $half_pad && $y1 >= $y + $half_pad} {
+          lappend found $strap
         }
       }
-      if {$found eq ""} {
-        error "bump_points: no $net strap on M9 under the bump at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+      if {![llength $found]} {
+        error "bump_points: no $net strap on M9 wholly under the bump at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
       }
-      lassign $found x0 y0 x1 y1
-      set strap_x [expr {(max($x0, $x - $half_pad) + min($x1, $x + $half_pad)) / 2.0 / $dbu}]
-      foreach dy {-8 -4 0 4 8} {
-        puts $file [format "%s M9 %.3f %.3f" $net $strap_x [expr {$y / $dbu + $dy}]]
+      foreach strap $found {
+        lassign $strap x0 y0 x1 y1
+        set strap_x [expr {($x0 + $x1) / 2.0 / $dbu}]
+        foreach dy {-8 -4 0 4 8} {
+          puts $file [format "%s M9 %.3f %.3f" $net $strap_x [expr {$y / $dbu + $dy}]]
+        }
       }
       incr count
     }
   }
   close $file
-  puts "bump_points: $count bumps, five feed points each, in $file_name"
+  puts "bump_points: $count bumps, five feed points on each strap under a pad, in $file_name"
 }

@@ -102,12 +102,47 @@ dict for {port inst} $root_cells {
     }
   }
 }
+
+# Where a level names a root buffer, each test clock mux stays fixed at its
+# pin and drives only a buffer of its own, which drives the clock's tree.
+# Left free (run A), the tree builder cloned the mux and moved the clones
+# across the die, where the test clock's AND gate drove them unbuffered.
+set root_nets {}
+set root_fixed {}
+if {[info exists root_buffer]} {
+  foreach port $balanced_clocks {
+    set inst [dict get $root_cells $port]
+    set point [center [$inst getBBox]]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [expr {[lindex $point 1] - $row_height}]]]
+    insert_buffer -buffer_cell $root_buffer -net [sta_net [[driver_output $inst] getNet]] -location $location \
+      -buffer_name clkbuf_root_$port -net_name clknet_root_$port
+    set buffer ""
+    foreach iterm [[[driver_output $inst] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [is_buffer_master [[$iterm getInst] getMaster]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "cts: no root buffer after [$inst getName]"
+    }
+    set root_net [[driver_output $buffer] getNet]
+    lappend root_nets [$root_net getName]
+    lappend root_fixed $inst $buffer
+    set_dont_touch [sta::find_instance [$inst getName]]
+    puts "cts: [$inst getName] fixed at the $port pin, its buffer [$buffer getName] drives [$root_net getName]"
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     move_to $inst [source_point [[$inst findITerm CLK] getNet]]
   }
 }
 detailed_placement
+foreach inst $root_fixed {
+  $inst setPlacementStatus FIRM
+}
 
 # 2. SRAM clock pins off the nets that the tree builder sees
 set sram_clocks {}
@@ -140,6 +175,19 @@ set sram_clock_buffer [lindex $clock_buffers end]
 set cts_options {}
 if {[info exists cts_insertion_delay] && !$cts_insertion_delay} {
   lappend cts_options -no_insertion_delay
+}
+# With fixed roots the tree builder gets only the nets below the root
+# buffers and clock gates, so that it leaves the muxes and their buffers
+# alone
+if {[llength $root_nets]} {
+  set tree_nets $root_nets
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend tree_nets [[[driver_output $inst] getNet] getName]
+    }
+  }
+  lappend cts_options -clk_nets $tree_nets
+  puts "cts: trees on [join $tree_nets {, }]"
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -291,9 +339,10 @@ foreach entry $sram_clocks {
 # that the delay added to balance them is not shared with registers of
 # other kinds.
 proc root_net {net} {
+  global root_nets
   while {1} {
     set driver [driver_iterm $net]
-    if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]]} {
+    if {$driver eq "" || ![is_buffer_master [[$driver getInst] getMaster]] || [$net getName] in $root_nets} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -301,11 +350,14 @@ proc root_net {net} {
 }
 
 set branch_count 0
-proc new_clock_buffer {prefix parent_net point} {
+proc new_clock_buffer {prefix parent_net point {master_name ""}} {
   global block sram_clock_buffer branch_count
+  if {$master_name eq ""} {
+    set master_name $sram_clock_buffer
+  }
   set name ${prefix}_$branch_count
   incr branch_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent_net
@@ -318,7 +370,8 @@ proc build_branch {sinks parent_net} {
   set xs [lmap iterm $sinks {lindex [center [$iterm getBBox]] 0}]
   set ys [lmap iterm $sinks {lindex [center [$iterm getBBox]] 1}]
   set point [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-  set net [new_clock_buffer clkbuf_block $parent_net $point]
+  global trunk_buffer
+  set net [new_clock_buffer clkbuf_block $parent_net $point [expr {[info exists trunk_buffer] ? $trunk_buffer : ""}]]
   if {[llength $sinks] <= 2} {
     foreach iterm $sinks {
       $iterm connect $net
@@ -443,7 +496,7 @@ proc balance_groups {net} {
 proc balance_groups_below {net} {
   set sinks [tree_sinks $net]
   set kinds [lsort -unique [lmap sink $sinks {sink_kind $sink}]]
-  if {[llength $kinds] == 1 && $kinds ne "gate"} {
+  if {[llength $kinds] == 1 && $kinds ne "gate" && ![spread_subtree $net $sinks]} {
     return [list [list [[driver_iterm $net] getInst] $sinks $kinds]]
   }
   set groups {}
@@ -467,6 +520,28 @@ proc balance_groups_below {net} {
     lappend groups [list "" $sinks $kind]
   }
   return $groups
+}
+
+# A subtree whose registers' arrivals spread wider than balance_spread is
+# split into its branches, each balanced on its own. On one tree the
+# feed-through's two ends and the top's far registers spread from 397 to
+# 589 ps, beyond the port-skew limit.
+proc spread_subtree {net sinks} {
+  global balance_spread
+  if {![info exists balance_spread]} {
+    return 0
+  }
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_buffer_master [[$iterm getInst] getMaster]]} {
+      incr branches
+    }
+  }
+  if {!$branches} {
+    return 0
+  }
+  set arrivals [lmap iterm $sinks {get_property [sta_pin $iterm] arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] > $balance_spread}]
 }
 
 proc group_mean {group} {
@@ -513,8 +588,14 @@ proc add_delay {group count} {
 if {[llength $balanced_clocks]} {
   set block_latency [view_latency]
   set groups {}
-  foreach port $balanced_clocks {
-    lappend groups {*}[balance_groups [[$block findBTerm $port] getNet]]
+  if {[llength $root_nets]} {
+    foreach name $root_nets {
+      lappend groups {*}[balance_groups [$block findNet $name]]
+    }
+  } else {
+    foreach port $balanced_clocks {
+      lappend groups {*}[balance_groups [[$block findBTerm $port] getNet]]
+    }
   }
 
   # Sinks that share a net with other kinds get a buffer of their own
@@ -541,7 +622,15 @@ if {[llength $balanced_clocks]} {
   for {set round 0} {$round < 5} {incr round} {
     set means [lmap group $groups {group_mean $group}]
     if {$round == 0} {
+      # The target is the latest group, or the blocks' registers where a
+      # level has blocks, so that a lone late register does not delay
+      # every other group
       set target [tcl::mathfunc::max {*}$means]
+      foreach group $groups mean $means {
+        if {[lindex $group 2] eq "block"} {
+          set target $mean
+        }
+      }
       foreach group $groups mean $means {
         lassign $group driver sinks kind
         puts [format "cts: group at %s, %d %s sinks, %.1f ps, %.1f ps early" [$driver getName] [llength $sinks] $kind \
@@ -602,6 +691,10 @@ detailed_placement
 free_hold_buffers
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {[info exists port_escape]} {
+  source flow/port_buffers.tcl
+  spread_port_buffers $block $port_escape
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

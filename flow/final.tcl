@@ -1,7 +1,11 @@
 # Final database, netlist and DEF, with timing read on extracted
 # parasitics at the slow and fast corners, one SPEF a corner
 source flow/load.tcl
-read_db $out/5_route.odb
+if {[info exists eco_stage] && $eco_stage} {
+  read_db $out/5_eco.odb
+} else {
+  read_db $out/5_route.odb
+}
 set ::clock_tree_built 1
 read_constraints
 free_test_controls

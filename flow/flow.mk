@@ -65,6 +65,12 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/4_cts.odb flow/grt.tcl flow/report.tcl flow/%.t
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 	$(call run_stage,$*,$(OPENROAD) flow/route.tcl,5_route)
 
+# The top's last violations are repaired on the routed database
+$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/port_buffers.tcl flow/report.tcl \
+		flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
+	$(call run_stage,$(TOP),FLOW_CORNERS="ss ff" $(OPENROAD) flow/eco.tcl,5_eco)
+$(BUILD)/$(TOP)/6_final.odb: $(BUILD)/$(TOP)/5_eco.odb
+
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl flow/route_image.py flow/report.tcl constraints/%.sdc $(flow_common)
 	$(call run_stage,$*,FLOW_CORNERS="ss ff" $(OPENROAD) flow/final.tcl,6_final)
 	$(call run_stage,$*,klayout -zz -r flow/image.py -rd def_file=$(BUILD)/$*/6_final.def \
@@ -82,8 +88,10 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py
 		-rd out_file=$(BUILD)/$*/6_final.gds,6_final_gds)
 $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(PARTITION)/6_final.gds
 
-# The top's feed-through registers are placed by hand with its floorplan
+# The top's feed-through registers are placed by hand with its floorplan,
+# and its input paths' buffers are spread after each hold repair
 $(BUILD)/$(TOP)/2_floorplan.odb: flow/preplace_$(TOP).tcl
+$(BUILD)/$(TOP)/4_cts.odb $(BUILD)/$(TOP)/5_grt.odb: flow/port_buffers.tcl
 
 # The top reads the partition's abstract and timing views
 $(BUILD)/$(TOP)/2_floorplan.odb: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
@@ -142,3 +150,10 @@ endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call check_level,$(level))))
 
 check-place: check-$(PARTITION) check-$(TOP)
+
+# IR estimate of the top's grid at the power grid stage, from the bump feed
+# points and sign-off's power figures; fails above ir_estimate_limit
+.PHONY: ir-estimate
+ir-estimate: $(BUILD)/$(TOP)/2_pdn.odb flow/ir_estimate.tcl flow/bump_points.tcl
+	$(call run_stage,$(TOP),FLOW_IR_DB=$< $(OPENROAD) flow/ir_estimate.tcl,ir_estimate)
+	@grep "^ir_estimate: \(VDD\|VSS\|pass\)" $(BUILD)/$(TOP)/ir_estimate.log

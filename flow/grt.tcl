@@ -36,6 +36,10 @@ if {![info exists grt_repair_hold] || $grt_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 global_route -start_incremental
+if {[info exists port_escape]} {
+  source flow/port_buffers.tcl
+  spread_port_buffers [ord::get_db_block] $port_escape
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_grt_congestion_timing.rpt
 check_placement -verbose

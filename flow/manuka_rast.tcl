@@ -33,19 +33,27 @@ set tap_distance 25
 set pin_layer_vertical M5
 set pin_layer_horizontal {M4 M6}
 set pin_sides {
-  north {M5} {clk ctl_clk rst_n ctl_rst_n gs_* px_* axil_*}
+  north {M5} {clk ctl_clk scan_clk rst_n ctl_rst_n gs_* px_* axil_*}
   west {M4 M6} {ftw_*}
   east {M4 M6} {fte_*}
-  south {M5} {scan_clk test_mode scan_en scan_in* scan_out* mbist_*}
+  south {M5} {test_mode scan_en scan_in* scan_out* mbist_*}
 }
+# The three clock pins side by side on M5 tracks, scan_clk between the
+# two that it replaces in test mode, so that the net ahead of the two
+# test clock muxes stays short
+set clock_pins {clk scan_clk ctl_clk}
+set clock_pin_offsets {-2.16 0 2.16}
+set clock_pin_pitch 0.048
+set clock_pin_track 0.012
+set clock_pin_size {0.024 0.084}
 
 # Feed-through registers by bit, fixed in the strip's rows nearest their
 # pins before placement: the west stage at the west edge, the east stage's
-# output register at the east edge with its skid register beside it.
-# Off: with it (run C) global routing did not converge at the strip's two
-# ends, so the reported top (run A) and this flow leave the registers to
-# the placer until the stages are spread over a wider band.
-set feed_preplace 0
+# output register at the east edge with its skid register beside it, each
+# row's bits spread over a band from 8 to 40 um inside the edge
+set feed_preplace 1
+set feed_band_start 8.0
+set feed_band_width 32.0
 set feed_stages {
   west ftw_data {u_feed.u_east.in_data[%d]_reg}
   east fte_data {fte_data[%d]_reg u_feed.u_east.skid_data[%d]_reg}
@@ -66,7 +74,19 @@ set clock_layers M4-M7
 set m5_pitch 5.4
 set m6_pitch 5.4
 set m7_pitch 10.8
+set m8_pitch 6.25
+set m9_pitch 10.0
 set bump_pitch 50.0
+
+# IR estimate of the grid at the power grid stage: sign-off's workload
+# power at the typical corner in watts, on each partition and SRAM. The
+# estimate leaves out the top's own 11.3 mW and read 2.61% on run A's grid,
+# where sign-off read 2.81%, so its bound in percent keeps that margin
+# under the top's 2.1%.
+set ir_supply 0.7
+set ir_partition_power 38.75e-3
+set ir_sram_power 4.6e-3
+set ir_estimate_limit 1.9
 
 # Placement
 set place_density 0.60
@@ -76,11 +96,14 @@ set setup_margin 0
 # within the sign-off limit of 60 ps at the typical corner. Hold is
 # repaired with a margin for the fast corner's minimum RC, which the
 # placement estimate does not see.
-set clock_ports {clk ctl_clk}
+set clock_ports {clk ctl_clk scan_clk}
 set clock_buffer_drives {4 8 12}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 15
+# Buffers on an input's path to its first register are spread between a
+# point this far inside the pin's edge and the register
+set port_escape 6.0
 
 # Clocks whose register trees are balanced against the partitions'
 # internal latency by delay buffers, and the tree builder without its own
@@ -90,17 +113,26 @@ set cts_insertion_delay 0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_limit 30
+set balance_spread 40
 # Long-wire repair before the arrivals are read, and legalization before
-# each measurement (run C); off as in the reported run A
-set balance_repair_first 0
+# each measurement (run C)
+set balance_repair_first 1
+
+# Designed roots: each test clock mux fixed at its pin with a buffer of
+# its own, and a trunk of strong buffers from there to the partitions'
+# clock pins
+set root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
 
 # Global routing: a quarter of each layer's tracks held back, as the
-# platform does. Setup repair there stalled at -418 ps on the feed-through
-# for 40 minutes, and hold repair inserted 2,900 buffers in 90 minutes
-# without ending, while the west stage stands at the east end: the top
-# skips both here (run A) and its misses are routed and listed. Run C,
-# with the stages at their pins, turned both on.
+# platform does. Setup and hold repair there did not end (run A) while the
+# feed-through's west stage stood at the east end; with the stages at
+# their pins they run again.
 set grt_adjustment 0.25
-set grt_repair_setup 0
-set grt_repair_hold 0
+set grt_repair_setup 1
+set grt_repair_hold 1
 set grt_layer_adjustments {}
+
+# Timing ECO on the routed database, before the fillers
+set eco_stage 1
+set eco_hold_margin 5

@@ -8,14 +8,20 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Bumps on a 50 um checkerboard over the whole die, VDD where the column
-# and row numbers add up to an even number. Each column has a VDD and a
-# VSS strap on M9 under its bumps, so each bump lands on a strap of its own
-# net; the M8 pairs run between the bump rows.
+# and row numbers add up to an even number. M9 has five VSS and VDD pairs
+# to a bump column, at the deck's largest width, with one pair centred under
+# the column, so that every pad covers a whole strap of its own net. M8
+# pairs stand 6.25 um apart, as close as their spacing allows. Run A's
+# grid, with one M9 pair a column and M8 pairs 25 um apart, lost about half
+# of its drop in spreading each bump's current over M9 and M8.
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set bump_offset [expr {$bump_pitch / 2.0}]
 set m9_width 4.0
-set m9_spacing 2.0
-set m9_offset [expr {$bump_offset - $m9_spacing / 2.0 - $m9_width}]
+set m9_spacing 1.0
+# pdngen measures an offset from the core's edge to the first strap's centre
+set m9_offset [expr {fmod($bump_offset - ($m9_spacing + $m9_width) / 2.0, $m9_pitch) + $m9_pitch \
+  - [$core xMin] / double([$block getDbUnitsPerMicron])}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -23,8 +29,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch [expr {$bump_pitch / 2.0}] -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

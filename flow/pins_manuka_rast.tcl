@@ -6,8 +6,26 @@ set width [microns [$die dx]]
 
 # North edge, west part, above the SRAM block and the first partition
 set west_part [expr {$x0 + $sram_block + $partition_channel + $partition_width}]
-set_io_pin_constraint -pin_names [port_names {clk ctl_clk rst_n ctl_rst_n gs_* px_* axil_*}] \
+set_io_pin_constraint -pin_names [port_names {rst_n ctl_rst_n gs_* px_* axil_*}] \
   -region [format "top:0-%.3f" $west_part]
+
+# Clock pins side by side on the north edge, above the middle of the
+# partitions' clock pins, where the trunk to the partitions starts. At the
+# strip's west end (run A) the partition branch reached the pins 780 ps
+# after the root.
+set clock_pin_xs {}
+foreach entry $partitions {
+  set inst [lindex $entry 1]
+  set pin [$inst findITerm clk]
+  lappend clock_pin_xs [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2.0}]
+}
+set clock_x [microns [expr {[tcl::mathop::+ {*}$clock_pin_xs] / [llength $clock_pin_xs]}]]
+set height [microns [$die dy]]
+foreach port $clock_pins offset $clock_pin_offsets {
+  set x [expr {round(($clock_x + $offset) / $clock_pin_pitch) * $clock_pin_pitch + $clock_pin_track}]
+  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $height] \
+    -pin_size $clock_pin_size -force_to_die_boundary
+}
 
 # Feed-through, across the strip only
 # (the strip starts above the partitions, which stand on the south channel)
@@ -31,7 +49,7 @@ set names {}
 for {set i 0} {$i < $scan_chain_count} {incr i} {
   lappend names "scan_in\[$i\]" "scan_out\[$i\]"
 }
-set_io_pin_constraint -pin_names [concat $names [port_names {scan_clk test_mode scan_en mbist_*}]] \
+set_io_pin_constraint -pin_names [concat $names [port_names {test_mode scan_en mbist_*}]] \
   -region [format "bottom:0-%.3f" [expr {$x0 + $sram_block}]]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -4,7 +4,10 @@
 # west input crossed the die before its first register (-418 ps at global
 # route). Each east pin stands at the height of its west pin, so that a
 # bit's wire crosses the strip straight, and each bit's registers stand
-# in the rows nearest its pins, fixed before global placement.
+# in the rows nearest its pins, fixed before global placement. The
+# registers of a row are spread over a band that starts a few microns
+# inside the edge: packed against the pins (run C), they and their hold
+# buffers blocked the pins' escapes and global routing overflowed there.
 
 if {!$feed_preplace} {
   puts "preplace: feed-through left to the placer (feed_preplace 0)"
@@ -178,7 +181,12 @@ foreach {side port cells} $feed_stages {
       set row_entry [lindex $rows $index]
       set row [lindex $row_entry 0]
       set positions {}
-      set cursor [lindex $row_entry 1]
+      # The row's bits stand evenly over the band, from its inner end
+      set box [[lindex $row_entry 0] getBBox]
+      set site [[$row getSite] getWidth]
+      set offset [expr {round(($feed_band_start + ([lindex $used $index] + 0.5) * $feed_band_width / $per_row) * $dbu)}]
+      set cursor [expr {$side eq "west" ? [$die xMin] + $offset : [$die xMax] - $offset}]
+      set cursor [expr {[$box xMin] + int(round(double($cursor - [$box xMin]) / $site)) * $site}]
       set fits 1
       foreach pattern $cells {
         # The database keeps the netlist's escaped brackets in names
