@@ -44,6 +44,7 @@ coverage:
 	signoff run signoff/manuka_rast.toml --only coverage -j $(JOBS) --out $(BUILD)/signoff/manuka_rast.coverage
 
 include flow/flow.mk
+include flow/views.mk
 include checks/checks.mk
 
 # The top's bump feed points, from its power grid stage; the committed copy
@@ -56,14 +57,15 @@ check-bumps: $(BUILD)/manuka_rast/2_pdn.odb
 	diff -q signoff/manuka_rast.bumps.toml $(BUILD)/manuka_rast/bumps.toml
 
 # Both levels from a clean checkout to GDS, sign-off in full at each level,
-# then the project's own checks. Every step runs; the target fails if any
-# of them did.
+# the project's own checks, then the hand-off views and their check. Every
+# step runs; the target fails if any of them did.
 signoff:
-	$(MAKE) final-tile_renderer views final-manuka_rast check-bumps
+	$(MAKE) final-tile_renderer views-tile_renderer final-manuka_rast check-bumps
 	status=0; \
 	signoff run signoff/tile_renderer.toml -j $(JOBS) --out $(BUILD)/signoff/tile_renderer || status=1; \
 	signoff run signoff/manuka_rast.toml -j $(JOBS) --out $(BUILD)/signoff/manuka_rast || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) views check-views || status=1; \
 	exit $$status
 
 ci: model-test check-cases unit bench mutants coverage early ci-flow

@@ -108,6 +108,16 @@ of two tiles never interleave. The order of the tiles is free: tiles leave
 in the order in which they finish, so a receiver places each tile by its
 ``px_tuser``. Every band gives exactly 40 tiles, one for each column.
 
+Tiles reach the pixel stream through four merge stages, one beside each
+partition, from ``u_tile3`` in the east to ``u_tile0`` in the west. Each
+stage takes whole tiles either from its own partition or from the stage
+east of it. After the last beat of a tile from one side it takes the next
+tile from the other side if that side has a beat waiting, and while the
+side it serves has nothing to send it turns to the other side between
+tiles. A tile therefore waits at each stage for at most the tile in
+progress from the other side. After reset each stage serves its own
+partition first.
+
 ``px_tdata`` layout:
 
 =========  ========  ===============================================
@@ -157,6 +167,14 @@ independent, and where a read meets a write to the same register in the
 same cycle the read returns the old value. All ready and valid outputs are
 low during ``ctl_rst_n``.
 
+A write takes effect at the ``ctl_clk`` edge after both of its beats have
+been taken, and ``axil_bvalid`` rises at that edge. ``axil_awready`` and
+``axil_wready`` each stay low from the handshake of their own beat until
+the write's response has been taken, and ``axil_arready`` stays low from a
+read's handshake until its data has been taken. A read whose address is
+taken at the edge at which a write takes effect returns the register's old
+value, and a read taken at any later edge returns the new one.
+
 Feed-through (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -204,25 +222,25 @@ In the functional mode ``test_mode``, ``scan_en`` and ``mbist_en`` are low.
 Registers (AXI4-Lite)
 ~~~~~~~~~~~~~~~~~~~~~
 
-=======  =========  ====  =========  ==========================================
-Offset   Name       Type  Reset      Fields
-=======  =========  ====  =========  ==========================================
-0x00     ID         RO    0x4D520001 block identifier
-0x04     LANES      RO    LANES      [2:0] pixel lanes per partition
-0x08     FX         RW    0x2000     [15:0] focal length x, px, Q12.4
-0x0C     FY         RW    0x2000     [15:0] focal length y, px, Q12.4
-0x10     CX         RW    0x1400     [15:0] principal point x, px, Q12.4
-0x14     CY         RW    0x0F00     [15:0] principal point y, px, Q12.4
-0x18     ZNEAR      RW    0x0020     [15:0] near plane, m, Q8.8
-0x1C     BG         RW    0x000000   [7:0] red, [15:8] green, [23:16] blue
-0x20     TMIN       RW    0x004      [9:0] termination threshold
-0x24     STATUS     RO/   0          [0] TABLE_OVF, [1] LIST_OVF (sticky,
-                    W1C              write 1 to clear), [2] BUSY (a band is
-                                     in flight), [3] CORE_RESET (the core
-                                     domain is in reset)
-0x28     COUNT      RO    0          [15:0] tiles sent, [31:16] keyframes
-                                     started (both wrap)
-=======  =========  ====  =========  ==========================================
+=======  =========  ====  ==========  ==========================================
+Offset   Name       Type  Reset       Fields
+=======  =========  ====  ==========  ==========================================
+0x00     ID         RO    0x4D520001  block identifier
+0x04     LANES      RO    LANES       [2:0] pixel lanes per partition
+0x08     FX         RW    0x2000      [15:0] focal length x, px, Q12.4
+0x0C     FY         RW    0x2000      [15:0] focal length y, px, Q12.4
+0x10     CX         RW    0x1400      [15:0] principal point x, px, Q12.4
+0x14     CY         RW    0x0F00      [15:0] principal point y, px, Q12.4
+0x18     ZNEAR      RW    0x0020      [15:0] near plane, m, Q8.8
+0x1C     BG         RW    0x000000    [7:0] red, [15:8] green, [23:16] blue
+0x20     TMIN       RW    0x004       [9:0] termination threshold
+0x24     STATUS     RO/   0           [0] TABLE_OVF, [1] LIST_OVF (sticky,
+                    W1C               write 1 to clear), [2] BUSY (a band is
+                                      in flight), [3] CORE_RESET (the core
+                                      domain is in reset)
+0x28     COUNT      RO    0           [15:0] tiles sent, [31:16] keyframes
+                                      started (both wrap)
+=======  =========  ====  ==========  ==========================================
 
 Byte enables apply to every RW register. The reset values give a 512 px
 focal length with the principal point at the frame's centre.
@@ -238,9 +256,19 @@ the same cycle may or may not take effect for it (the order is free).
 
 STATUS flags are set in the ``clk`` domain and read in ``ctl_clk``. A
 write of 1 to a sticky flag clears it, and an event in the same cycle as
-the clear wins (the flag stays set). COUNT counts a tile when its last
-beat has left on the pixel stream, and a keyframe when the first beat of a
-band with the keyframe bit is accepted.
+the clear wins (the flag stays set). A read taken at the edge at which the
+clearing write takes effect returns the flags before the clear. A read
+taken at the next ``ctl_clk`` edge may return them before or after the
+clear (the order is free, since the dispatcher's clock may first have to
+start), and a read taken at any later edge returns them cleared, unless a
+new event has set them again. A clear takes effect only with byte enable 0
+set. A reset of ``ctl_clk`` alone leaves the flags as they are. LIST_OVF is
+set by a dropped record in any partition.
+
+COUNT counts a tile at the edge that takes its last beat on the pixel
+stream, and a keyframe one ``clk`` cycle after the edge that takes the
+first beat of a band with the keyframe bit. A read taken at the edge of
+the count returns the value before it.
 
 Resets
 ~~~~~~
@@ -375,6 +403,15 @@ ignores a pass in which its field is not valid. It keeps every record whose
 tile range holds its column (first <= column <= last), in arrival order, up
 to 256, and pulses ``ovf`` for each record kept beyond that.
 
+The dispatcher starts a pass when the bank to be rendered is full and at
+least one partition is ready. It serves the ready partitions in the order
+``u_tile0`` to ``u_tile3`` and gives them the band's next columns in that
+order, one each: with all four ready and columns c to c+3 left, ``u_tile0``
+takes c and ``u_tile3`` takes c+3. When fewer columns are left than
+partitions are ready, the lowest-numbered ready partitions are served, and
+the others wait for the next band. The bank is released after the pass
+that hands out column 39.
+
 ``ready`` is a register output. It is high when the partition's gather and
 sort stage is free, that is, when the partition can take a tile in the next
 pass without losing one already taken, an empty one included. It falls in
@@ -404,3 +441,10 @@ four splat-table SRAMs, and each partition's tests its six. ``mbist_en``
 opens every clock gate. A BIST run takes ten operations a word for each
 of the two backgrounds, 5,120 SRAM cycles plus a few cycles of pipeline, and
 all SRAMs of a level are tested in parallel.
+
+BIST takes every SRAM's port from the functional logic while ``mbist_en``
+is high, and overwrites every word. It is therefore run with no band in
+flight (STATUS.BUSY low) and with ``gs_tvalid`` held low, because a beat
+taken meanwhile writes no SRAM and its splat is lost. While ``rst_n`` is
+low the controllers stay in reset and ``mbist_done`` stays low, and a
+BIST run starts when ``mbist_en`` is high with the core out of reset.

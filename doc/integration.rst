@@ -1,0 +1,421 @@
+Manuka-RAST integration
+=======================
+
+Chip integration takes the top ``manuka_rast`` as one hard block of
+514.08 x 257.04 um. It holds four instances of the hardened partition
+``tile_renderer`` and the top's own logic and SRAMs, routes its signals up
+to M7 and uses M8 and M9 for power only, under a bump array that covers the
+whole block. Its ports, registers and the behaviour seen at them are given in
+the Manuka-RAST interface document, and the design in the Manuka-RAST
+specification. This document gives what the chip needs to place, clock,
+supply, time and test the block.
+
+The top is being implemented again with a new clock distribution. The
+figures measured so far come from its first routed run (run A), which holds
+the partition of its second pass, and they stand in one table at the end
+of this document with the run that made each. Where the new clock
+distribution changes a figure, the table marks run A's figure as
+superseded.
+
+Pins
+----
+
+Every signal pin is on the block's edge. The abstract (below, under Views)
+gives each pin's shape, and the table gives the edges and layers. The x
+and y spans are those of run A.
+
+======  ======  ============================================  ===================
+Edge    Layer   Pins                                          Span (run A)
+======  ======  ============================================  ===================
+north   M5      ``gs_*`` (265), ``px_*`` (79),                x 116.6 to 159.4 um
+                ``axil_*`` (98), ``clk``, ``ctl_clk``,
+                ``rst_n``, ``ctl_rst_n``
+west    M4, M6  ``ftw_data`` (512), ``ftw_valid``,            y 192.8 to 225.0 um
+                ``ftw_ready``
+east    M4, M6  ``fte_data`` (512), ``fte_valid``,            y 192.8 to 222.8 um
+                ``fte_ready``
+south   M5      ``scan_in`` (84), ``scan_out`` (84),          x 0.8 to 464.8 um
+                ``scan_clk``, ``scan_en``,
+                ``test_mode``, ``mbist_en``,
+                ``mbist_done``, ``mbist_fail``
+======  ======  ============================================  ===================
+
+Supplies enter from the bumps on M9 only: the abstract gives VDD and VSS as
+the M9 straps, and every layer from M1 to M9 is an obstruction over the
+whole block.
+
+Two changes come with the new implementation. The ``clk``, ``scan_clk``
+and ``ctl_clk`` pins stand side by side on the north edge above the middle
+of the four partitions, ``scan_clk`` between the two clocks it replaces in
+test mode, so run A's clock pin positions (``clk`` and ``ctl_clk`` at x
+148.4 and 151.7 um, ``scan_clk`` on the south edge) are superseded. The
+feed-through pins are spread over the height of the north strip with each
+``fte_`` bit at the height of its ``ftw_`` twin (run C placed them from
+201.3 to 256.5 um), so their spans come with the new run's abstract.
+
+Clocking
+--------
+
+=============  =========  ================================================
+Clock          Period     Use
+=============  =========  ================================================
+``clk``        938 ps     core, feed-through, partitions
+``ctl_clk``    1,876 ps   AXI4-Lite slave and configuration registers
+``scan_clk``   10 ns      scan shift, asynchronous to both
+=============  =========  ================================================
+
+``clk`` and ``ctl_clk`` are synchronous and the paths between them are
+timed without synchronizers. The chip must deliver them with the rising
+edges of ``ctl_clk`` aligned with every second rising edge of ``clk`` at
+the pins. The block's constraints place both rising edges at time 0 at
+their pins, so any skew between the two pins comes off the slack of every
+path between the domains, in both directions. ``scan_clk`` is low outside
+shift, and ``clk`` and ``ctl_clk`` are low during shift.
+
+Inside the block each clock passes a test clock multiplexer at its pin,
+which selects ``scan_clk`` when ``test_mode`` is high, and then its own
+tree. In the new distribution each multiplexer is fixed at its pin with a
+buffer of its own, and a trunk of strong buffers carries ``clk`` along the
+north strip to the four partitions' clock pins, with the top's register
+groups and SRAMs balanced to the partitions' internal arrival. The
+insertion delay from each pin to the block's registers (the earliest and
+the latest, the partitions' own trees included) is in the table of figures.
+The timing models carry it as the clock pins' minimum and maximum clock
+tree paths, so a chip clock tree can balance against them.
+
+Port budgets are measured against the clock edge as the block's port
+registers see it. That is the mean arrival of the port registers of the
+interface's clock, and the constraints take it from the register whose
+arrival lies nearest that mean at every corner. An input budget of 420 ps
+on the Gaussian stream, for example, allows the chip 420 ps from that edge
+to the pin, and the block keeps the rest of the cycle less 28 ps of
+uncertainty. The chip therefore clocks its own interface registers at the
+block's mean port-register arrival (in the table of figures), and the
+minimum input and output delays are 0 from the same edge.
+
+=================================  ==================  ==============
+Interface                          Clock               Budget
+=================================  ==================  ==============
+Gaussian stream ``gs_``            ``clk``             420 ps
+pixel stream ``px_``               ``clk``             470 ps
+feed-through ``ftw_``, ``fte_``    ``clk``             375 ps a side
+AXI4-Lite ``axil_``                ``ctl_clk``         1,030 ps
+``scan_in``, ``scan_out``,         ``clk``             200 ps
+``mbist_done``, ``mbist_fail``
+every port in shift                ``scan_clk``        3,000 ps
+=================================  ==================  ==============
+
+Each budget holds for both directions of its interface's handshake. The
+block's outputs are timed into a load of 8 fF and its inputs from a
+``BUFx4_ASAP7_75t_R`` driver.
+
+Feed-through at the abutment
+----------------------------
+
+The feature extractor's 512-bit bus enters on the west edge and leaves on
+the east edge two cycles later, with the west neighbour's and the east
+neighbour's registers abutting the block. Each side has 375 ps of the
+938 ps cycle outside the block, counted from the mean arrival of the
+block's ``clk`` port registers. On the west side the neighbour's data and
+valid must reach ``ftw_data`` and ``ftw_valid`` within 375 ps of that edge,
+and ``ftw_ready`` reaches the neighbour with at least 375 ps left before
+the next edge. On the east side ``fte_data`` and ``fte_valid`` leave with
+375 ps left, and ``fte_ready`` may arrive up to 375 ps after the edge. The
+minimum delays are 0 on both sides, and the neighbours need no hold margin
+of their own. ``ftw_ready`` and ``fte_valid`` are register outputs, and
+``ftw_ready`` is low during the core reset.
+
+In run A every bit's three registers stood at the east end of the block,
+so the west inputs crossed the die before their first register and missed
+the west budget (table of figures). The new implementation places the west
+stage at the west pins and the east stage at the east pins.
+
+Reset
+-----
+
+Both clocks run during a reset. ``rst_n`` resets the ``clk`` domain, the
+partitions included, and ``ctl_rst_n`` the AXI4-Lite slave and its
+registers. Each is asserted asynchronously and released through a
+synchronizer in its own domain.
+
+==============  ===========================  ===============================
+Reset           Minimum assertion            Ports after release
+==============  ===========================  ===============================
+``rst_n``       16 cycles of ``clk``         ``gs_tready`` and ``ftw_ready``
+                                             low for at most 12 cycles
+``ctl_rst_n``   8 cycles of ``ctl_clk``      AXI4-Lite readies low for at
+                                             most 6 cycles of ``ctl_clk``
+==============  ===========================  ===============================
+
+At power-up both resets are asserted together with the clocks running and
+released in either order. No port takes a transfer while the logic behind
+it is in reset. A reset of ``ctl_clk`` alone keeps the band in flight and
+the shadow configuration, and a reset of ``clk`` alone keeps the AXI4-Lite
+registers. The interface document gives each reset's effect in full. In
+shift mode both resets are held high, since ``test_mode`` bypasses the
+synchronizers.
+
+Power and IR drop
+-----------------
+
+Power is measured on the routed netlists at the typical corner with the
+testbench's activity, in four workloads. Full load is the sustained
+workload with all four partitions on dense bands, which sign-off also uses
+for power and IR drop. The standard-cell figures are those of the
+project's power check. The SRAMs have typical-only views and estimated
+power, so every figure that includes them is an estimate. The figures of
+run A are in the table of figures.
+
+The feed-through's registers are never gated, so their clock power counts
+in every workload. Its power at full traffic is given on its own, for the
+chip's budget when the feature extractor streams.
+
+The bumps stand on a 50 um checkerboard over the whole block, starting 25
+um from its south-west corner: ten columns at x = 25 to 475 um and five
+rows at y = 25 to 225 um, VDD where the column and row numbers add up to an
+even number, 25 bumps of each net. Each bump's 16 um pad lands on the M9
+straps of its own net under it. The static IR limit is 3% at 1.25 times
+full-load power, which is 2.4% at full-load power, shared out as 2.1% for
+the top (bump to partition pin) and 0.3% for the partition (pin to cell).
+The analysis feeds each bump at five points along its pad, with ideal
+supplies. The drop rests on the SRAMs' estimated power, so it is an
+estimate.
+
+Test access
+-----------
+
+==============  ====================================================
+Mode            Settings
+==============  ====================================================
+func            ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+shift           ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` and
+                ``ctl_rst_n`` 1, ``clk`` and ``ctl_clk`` 0
+mbist           ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1,
+                ``clk`` and ``ctl_clk`` at speed
+==============  ====================================================
+
+Scan. With ``test_mode`` high, both clock roots take ``scan_clk``, the reset
+synchronizers are bypassed and every clock gate is open, so every register
+of both levels shifts on one clock. The chip shifts at up to 100 MHz with
+``scan_en`` high, driving ``scan_in`` and strobing ``scan_out`` within
+3,000 ps of the ``scan_clk`` edge. The block has 84 chains: ``scan_in[19:0]``
+and ``scan_out[19:0]`` are the top's 20 chains, and ``scan_in[16k+35:16k+20]``
+with the same bits of ``scan_out`` are the 16 chains of partition
+``u_tile<k>``. A full load or unload takes as many ``scan_clk`` cycles as
+the longest chain (table of figures). One top chain passes from the ``clk``
+tree to the ``ctl_clk`` tree through a lockup latch. Capture cycles are
+clocked by ``scan_clk`` with ``scan_en`` low, and the block's constraints
+time the shift mode only.
+
+Memory BIST. With both resets released and the clocks at speed, raising
+``mbist_en`` starts a March C- test on all 28 SRAMs at once, with a solid
+and a checkerboard background. ``mbist_done`` rises when every controller
+has finished and stays high while ``mbist_en`` is high, and ``mbist_fail``
+is valid while ``mbist_done`` is high (1 for a failing SRAM). Both are
+registered next to the south-edge pins. Lowering ``mbist_en`` returns both
+to 0. BIST takes every SRAM's port and overwrites its contents, so it runs
+with no band in flight and with ``gs_tvalid`` held low.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into
+``build/manuka_rast/views`` and ``build/tile_renderer/views`` from the final
+databases, and ``make check-views`` checks the top's functional timing
+models against the routed netlist. None of the views is committed. The
+timing models are written one corner a session, from the block's
+constraints without their port drivers, and they leave out the derates and
+the clock uncertainty, which the chip applies. The corners are SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The kit has one set of
+extraction rules, so each corner's parasitics are the same extraction.
+
+=============================  =====================================  ===========  ===============
+File (``manuka_rast``)         Contents                               Corners      Modes
+=============================  =====================================  ===========  ===============
+``manuka_rast.gds``            final layout with the partitions       --           --
+``manuka_rast.lef``            abstract: pins, obstructions on M1     --           --
+                               to M9, VDD and VSS on the M9 straps
+``manuka_rast_func_*.lib``     timing model                           SS, TT, FF   func and mbist
+``manuka_rast_shift_*.lib``    timing model                           SS, TT, FF   shift
+``manuka_rast.v``              final netlist, the partitions as       --           --
+                               ``tile_renderer`` instances
+``manuka_rast_*.spef``         extracted parasitics of the top        SS, TT, FF   --
+``manuka_rast_<mode>.sdc``     the block's constraints                --           func, shift,
+                                                                                   mbist
+``manuka_rast_power.txt``      power of each workload and the static  TT           func
+                               IR drop, estimates marked
+=============================  =====================================  ===========  ===============
+
+The partition's views, which the top reads, lie beside them under the same
+names: its abstract (pins on M5 on the north and south edges, VDD and VSS
+on its M6 straps), its functional timing models at the three corners, its
+final netlist and parasitics, its constraints of each mode and its layout,
+which the top's GDS already holds. A chip netlist of the block reads the
+top's and the partition's netlists together.
+
+A timing model is written for ``func`` and for ``shift``. The ``mbist``
+mode runs ``clk`` and ``ctl_clk`` at speed on the same port registers as
+``func``, and its only outputs, ``mbist_done`` and ``mbist_fail``, are
+clocked by ``clk`` in both modes, so the functional models serve it. The
+shift models are written with the clock gates passing the clock while
+their test enable is held at 1, as the gate's function gives. With the
+kit's views as they stand, the static timer passes no clock through such a
+gate, and the chains behind the top's unit gates had no arcs.
+
+``make check-views`` times the routed netlist with its parasitics at each
+corner under the models' own conditions, and compares 80 arcs of each
+corner with the models: the setup and hold constraints of nine inputs of
+every interface, the clock-to-output delay of nine outputs at 11.52 and
+23.04 fF, and the earliest and latest insertion delay of ``clk`` and
+``ctl_clk``. It fails on a difference over 1% or 2 ps. On run A every arc
+at SS, TT and FF agreed within 0.4 ps, and a model with one setup arc
+moved by 10 ps failed. Under about 8 fF the timer's delay on the output
+port nets changed with the order in which loads were set, by up to 21 ps,
+so the check reads the models at the block's own port load and above. The
+netlist's insertion delays count the partitions' own trees from their
+models, which the top's clock arcs leave out. In run A the earliest and the
+latest register are both at the top, so the two agree, and the check fails
+where a partition's registers would come first or last.
+
+Figures
+-------
+
+Every figure below is from run A of the top (with the partition of its
+second pass) unless the run column says otherwise. The re-implementation
+with the new clock distribution supersedes every layout figure of run A.
+The chain count and the BIST length follow from the RTL and stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run, status
+   * - ``clk`` insertion delay, earliest to latest (ps)
+     - 760 to 1,002
+     - 577 to 777
+     - 470 to 650
+     - run A timing models, superseded
+   * - ``ctl_clk`` insertion delay, earliest to latest (ps)
+     - 868 to 899
+     - 642 to 663
+     - 507 to 524
+     - run A timing models, superseded
+   * - ``scan_clk`` insertion delay in shift, earliest to latest (ps)
+     - 907 to 1,294
+     - 661 to 963
+     - 530 to 777
+     - run A shift models, top registers only, superseded
+   * - mean arrival of the ``clk`` port registers (ps)
+     - 885.6
+     - 675.7
+     - 556.5
+     - run A sign-off, superseded
+   * - mean arrival of the ``ctl_clk`` port registers (ps)
+     - 890.5
+     - 656.9
+     - 518.3
+     - run A sign-off, superseded
+   * - port skew of ``clk``, limit 46.9 ps (ps)
+     - 106.4
+     - 91.3
+     - 83.7
+     - run A sign-off, fails, superseded
+   * - worst setup slack in func, at SS on the west feed-through inputs (ps)
+     - -208.8
+     - -126.0
+     - -78.6
+     - run A sign-off, fails, superseded
+   * - worst hold slack in func / in shift (ps)
+     - -24.0 / -302.2
+     - -37.8 / -242.3
+     - -54.7 / -203.4
+     - run A sign-off, fails, superseded
+   * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
+     - 328.0
+     - 380.6
+     - 410.4
+     - run A timing models, without derates, superseded
+   * - block's share of the cycle to ``ftw_ready``, 563 allowed (ps)
+     - 477.1
+     - 385.2
+     - 325.4
+     - run A timing models, without derates, superseded
+   * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
+     - 237.0
+     - 146.1
+     - 96.0
+     - run A timing models at 11.5 fF, without derates, superseded
+   * - east neighbour's share of the cycle to ``fte_ready``, budget 375 (ps)
+     - 427.5
+     - 525.6
+     - 574.4
+     - run A timing models, without derates, superseded
+   * - power at full load, all cells and SRAMs (mW)
+     - --
+     - 184.66
+     - --
+     - run A sign-off, estimate, superseded
+   * - standard-cell power at full load / one partition / idle (mW)
+     - --
+     - 68.15 / 20.28 / 4.88
+     - --
+     - run A power check, superseded
+   * - one partition and idle against full load, limits 40% and 15%
+     - --
+     - 29.8% / 7.2%
+     - --
+     - run A power check, superseded
+   * - SRAM power at full load / one partition / idle (mW)
+     - --
+     - 84.0 / 32.3 / 3.6
+     - --
+     - run A power check, estimate, superseded
+   * - feed-through, no traffic / full traffic (mW)
+     - --
+     - 3.24 / 17.40
+     - --
+     - run A power check, superseded
+   * - static IR drop, VDD / VSS, limit 2.1% (top share)
+     - --
+     - 2.81% / 2.56%
+     - --
+     - run A sign-off, estimate, fails, superseded
+   * - static IR drop inside the partition, limit 0.3%
+     - --
+     - 0.24%
+     - --
+     - partition third pass sign-off, estimate
+   * - scan chains and flops per chain
+     - 84 chains, 256 to 341
+     - --
+     - --
+     - run A, the top's 20 chains hold 340 to 341
+   * - cycles from ``mbist_en`` to ``mbist_done``
+     - 5,126
+     - --
+     - --
+     - run A final netlist simulation
+
+The neighbours' shares count from the mean port-register arrival and leave
+out the 5% derates and the 28 ps uncertainty, which sign-off applies, so
+the west side's 328 ps is a miss of the 375 ps budget before them. The
+power figures are at the typical corner.
+
+Open items
+----------
+
+- The top is not signed off. Run A misses setup, hold, clock port skew
+  and slew, electrical slew, IR drop and the RTL comparison, and each miss
+  is listed against the sign-off configuration. The re-implementation with the new clock distribution is
+  under way, and its views replace run A's.
+- Every figure in the table is run A's or the partition's, and the table
+  is renewed from the new run's sign-off report, power check and models.
+- The timing models are not checked against the netlist below 8 fF on the
+  outputs, where the timer's result was not stable, and the shift models
+  have no check of their own.
+- The SRAM power and the SRAMs' typical-only timing are estimates, and so
+  are the power total and the IR drop that rest on them.
