@@ -622,13 +622,17 @@ if {[llength $balanced_clocks]} {
   for {set round 0} {$round < 5} {incr round} {
     set means [lmap group $groups {group_mean $group}]
     if {$round == 0} {
-      # The target is the latest group, or the blocks' registers where a
-      # level has blocks, so that a lone late register does not delay
-      # every other group
+      # The target is the latest group, or where a level sets
+      # balance_min_sinks, the latest of the blocks and the groups of that
+      # many sinks, so that a lone late register does not delay the rest
       set target [tcl::mathfunc::max {*}$means]
-      foreach group $groups mean $means {
-        if {[lindex $group 2] eq "block"} {
-          set target $mean
+      if {[info exists balance_min_sinks]} {
+        set target 0.0
+        foreach group $groups mean $means {
+          lassign $group driver sinks kind
+          if {$kind eq "block" || [llength $sinks] >= $balance_min_sinks} {
+            set target [expr {max($target, $mean)}]
+          }
         }
       }
       foreach group $groups mean $means {
@@ -675,6 +679,31 @@ if {[llength $balanced_clocks]} {
   }
   puts [format "cts: %d groups balanced to %.1f ps, from %.1f to %.1f ps" [llength $groups] $target \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# Registers that a level clocks late on purpose, one delay buffer ahead of
+# their leaf, each leaf's share at once
+if {[info exists late_registers]} {
+  set late_pins [dict create]
+  foreach pattern $late_registers {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        dict lappend late_pins [[$clock_pin getNet] getName] [sta_pin $clock_pin]
+      }
+    }
+  }
+  set index 0
+  dict for {net_name pins} $late_pins {
+    set point [center [[[driver_iterm [$block findNet $net_name]] getInst] getBBox]]
+    insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name late_$index -net_name late_net_$index \
+      -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+    puts "cts: [llength $pins] registers on $net_name clocked one buffer late"
+    incr index
+  }
+  if {!$index} {
+    error "cts: no register matches late_registers"
+  }
 }
 
 # Repair at the slow and fast corners, every mode's paths at once

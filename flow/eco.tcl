@@ -13,7 +13,9 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 set block [ord::get_db_block]
 
-# Extracted parasitics at both corners
+# Extracted parasitics at both corners; nets that repair adds or changes
+# are estimated from placement
+estimate_parasitics -placement
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_eco_before.spef
 foreach corner $corners {
@@ -47,10 +49,14 @@ foreach net [$block getNets] {
 # cells that repair did not touch stay where they are
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-global_route -start_incremental
+# Setup repair on the extracted top crashed in incremental global routing
+# (signal 11), so the routes are made again after the edits instead.
+# Without global routes, rebuffering stops (RSZ-0074): setup is repaired by
+# sizing, threshold swaps, pin swaps and cloning only.
 set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
 repair_timing -hold -hold_margin $eco_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
+  -skip_buffering -verbose
 if {[info exists port_escape]} {
   source flow/port_buffers.tcl
   spread_port_buffers $block $port_escape
@@ -71,8 +77,9 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
 puts "eco: $changed nets changed"
+pin_access
+global_route -congestion_report_file $out/5_eco_congestion.rpt
 
 if {$changed} {
   detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1

@@ -54,6 +54,8 @@ set clock_pin_size {0.024 0.084}
 set feed_preplace 1
 set feed_band_start 8.0
 set feed_band_width 32.0
+# Registers that drive south-edge pins, placed in the strip's lowest row
+set strip_registers {mbist_done_reg mbist_fail_reg}
 set feed_stages {
   west ftw_data {u_feed.u_east.in_data[%d]_reg}
   east fte_data {fte_data[%d]_reg u_feed.u_east.skid_data[%d]_reg}
@@ -114,6 +116,14 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_limit 30
 set balance_spread 40
+# The target is the latest group of at least this many registers, or the
+# blocks' registers if later
+set balance_min_sinks 10
+# The tile counter's increment follows px_tready, which arrives 470 ps
+# into the cycle, through the counter's carry logic (33 ps short at
+# global route): its registers are clocked one buffer late, within the
+# port-skew limit
+set late_registers {{count\\\[*\\\]_reg}}
 # Long-wire repair before the arrivals are read, and legalization before
 # each measurement (run C)
 set balance_repair_first 1
@@ -136,3 +146,4 @@ set grt_layer_adjustments {}
 # Timing ECO on the routed database, before the fillers
 set eco_stage 1
 set eco_hold_margin 5
+set eco_setup_iterations 200

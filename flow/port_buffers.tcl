@@ -1,4 +1,5 @@
 # Input paths' buffers between the pins' escapes and the first register
+source flow/scan.tcl
 
 # Repair puts an input's hold and port buffers next to its pin. At the
 # feed-through's 512 pins a side (run C) they filled the rows that the
@@ -30,7 +31,15 @@ proc spread_port_buffers {block escape} {
         break
       }
       lappend chain $inst
-      set net [[driver_output $inst] getNet]
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL"} {
+        break
+      }
     }
     if {![llength $chain] || $net eq "NULL"} {
       continue

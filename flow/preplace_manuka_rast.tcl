@@ -226,3 +226,36 @@ foreach {side port cells} $feed_stages {
   puts [format "preplace: %d %s-stage registers of %s fixed in %d rows, up to %d bits a row" \
     $placed $side $port [llength $rows] $per_row]
 }
+
+# Registers of south-edge outputs in the strip's lowest row above their
+# pins. Next to the pins in the south routing channel (the BIST flags, run
+# of this flow's first tree), they were clocked 135 ps after every other
+# register, at the end of the longest branch.
+set lowest_row [lindex $strip_rows 0]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+foreach name $strip_registers {
+  set inst [$block findInst $name]
+  set bterm [$block findBTerm [string range $name 0 end-4]]
+  if {$inst eq "NULL" || $bterm eq "NULL"} {
+    error "preplace: no register $name or no port for it"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row_box [$lowest_row getBBox]
+  set site [[$lowest_row getSite] getWidth]
+  set x [expr {[$row_box xMin] + int(round(double($x - [$row_box xMin]) / $site)) * $site}]
+  set x [row_fit [list $lowest_row $x [row_blocked $lowest_row]] [[$inst getMaster] getWidth] west]
+  if {$x eq ""} {
+    error "preplace: no room for $name in the strip's lowest row"
+  }
+  $inst setOrient [$lowest_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  lappend fixed_boxes [$inst getBBox]
+  puts [format "preplace: %s at (%.2f, %.2f)" $name [microns $x] [microns [$row_box yMin]]]
+}
