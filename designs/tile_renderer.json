@@ -100,7 +100,7 @@
    "+test=cull",
    "+test=config",
    "+test=stalls",
-   "+test=mbist"
+   "+test=mbist +sram_fault_sweep=coupling +sram_fault_sweep_slots=28 +sram_fault_sweep_ns=5200"
   ]
  },
  "spec": "doc/specification.rst",

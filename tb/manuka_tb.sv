@@ -1280,6 +1280,16 @@ module manuka_tb;
     int largest;
     initial_reset();
     read_identity(lanes);
+
+    // The pixel stream stalls at first, so that each partition composites
+    // its next tile into one pixel buffer while its drain holds the other
+    px_mode = READY_LOW;
+    fork
+      begin
+        wait_cycles(3000);
+        px_mode = READY_HIGH;
+      end
+    join_none
     send_all();
     first = 4;
     last = tiles_received - 5;
@@ -1528,14 +1538,63 @@ module manuka_tb;
     check_end();
   endtask
 
-  task automatic run_mbist();
-    int lanes;
-    int edges;
-    initial_reset();
-    read_identity(lanes);
-    send_band(0);
-    wait_band(0);
+  // SRAM faults that the models inject, each in a window of time
+  localparam int SRAM_TYPES = 3;
+  localparam int MAX_WINDOWS = 64;
+  localparam real FAULT_FOREVER_NS = 1.0e12;
+  string sram_type [SRAM_TYPES] = '{"fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"};
+  int windows;
+  real window_from_ns [MAX_WINDOWS];
+  real window_to_ns [MAX_WINDOWS];
+  string window_fault [MAX_WINDOWS];
 
+  function automatic void add_window(input real from_ns, input real to_ns, input string fault);
+    if (windows == MAX_WINDOWS) begin
+      error("bench: too many fault windows");
+      return;
+    end
+    window_from_ns[windows] = from_ns;
+    window_to_ns[windows] = to_ns;
+    window_fault[windows] = fault;
+    windows++;
+  endfunction
+
+  // The models' own plusargs, a fault of each type or a sweep over every
+  // instance. +sram_faults_off is read by the models alone, so a run with it
+  // must miss every fault.
+  function automatic bit read_faults();
+    string kind;
+    real value;
+    real from_ns;
+    real to_ns;
+    int slots;
+    windows = 0;
+    for (int i = 0; i < SRAM_TYPES; i++) begin
+      if ($value$plusargs({sram_type[i], "_fault=%s"}, kind)) begin
+        from_ns = 0.0;
+        to_ns = FAULT_FOREVER_NS;
+        if ($value$plusargs({sram_type[i], "_fault_from_ns=%f"}, value)) from_ns = value;
+        if ($value$plusargs({sram_type[i], "_fault_to_ns=%f"}, value)) to_ns = value;
+        add_window(from_ns, to_ns, {kind, " in ", sram_type[i]});
+      end
+    end
+    if ($value$plusargs("sram_fault_sweep=%s", kind)) begin
+      slots = 0;
+      value = 0.0;
+      void'($value$plusargs("sram_fault_sweep_slots=%d", slots));
+      void'($value$plusargs("sram_fault_sweep_ns=%f", value));
+      for (int k = 0; k < slots; k++) begin
+        add_window(k * value, (k + 1) * value, $sformatf("%s in SRAM %0d of the sweep", kind, k));
+      end
+    end
+    return windows > 0;
+  endfunction
+
+  // One BIST run, from mbist_en rising to some cycles after it falls
+  task automatic bist_pass(input bit expect_fail, input string faults, input int hold_cycles,
+                           input int rest_cycles);
+    int edges;
+    logic fail_at_done;
     @(negedge clk);
     mbist_en = 1'b1;
     edges = 0;
@@ -1553,21 +1612,103 @@ module manuka_tb;
     $display("NOTE mbist_done after %0d cycles", edges);
 
     // mbist_done waits for every controller, so one controller that ends
-    // early (its down elements run upward, say) does not show here. Nor does
-    // a fail flag that is not cleared between runs, or a comparator that
-    // never fires, because the SRAM models have no fault to find.
+    // early (its down elements run upward, say) does not show in the count.
+    // The coupling fault of the fault passes shows it, since only a down
+    // element finds that fault.
     if (edges < BIST_CYCLES) begin
       error($sformatf("mbist_done after only %0d cycles", edges));
     end
-    for (int i = 0; i < 200; i++) begin
+    fail_at_done = mbist_fail;
+    if (mbist_done && mbist_fail != expect_fail) begin
+      if (expect_fail) begin
+        error($sformatf("mbist_fail low: MBIST missed the fault (%s)", faults));
+      end else begin
+        error("mbist_fail high with no fault in any SRAM");
+      end
+    end
+    for (int i = 0; i < hold_cycles; i++) begin
       @(posedge clk);
       if (!mbist_done) error("mbist_done fell while mbist_en is high");
-      if (mbist_fail) error("mbist_fail high");
+      if (mbist_fail != fail_at_done) error("mbist_fail changed while mbist_en is high");
     end
 
     @(negedge clk);
     mbist_en = 1'b0;
-    wait_cycles(300);
+    wait_cycles(rest_cycles);
+  endtask
+
+  // BIST passes through the fault windows, each pass wholly inside or
+  // outside every window, and each expected to fail only with a fault in
+  // it. The passes end once no window opens or closes later; fault_left
+  // tells whether a fault stays to the end.
+  task automatic fault_passes(output bit fault_left);
+    real span;
+    real start;
+    real boundary;
+    bit expect_fail;
+    bit ahead;
+    string faults;
+    span = (BIST_CYCLES + BIST_SLACK + 50) * period_ns;
+    fault_left = 1'b0;
+    forever begin
+      start = $realtime;
+      boundary = -1.0;
+      for (int w = 0; w < windows; w++) begin
+        if (window_from_ns[w] > start && window_from_ns[w] < start + span
+            && (boundary < 0 || window_from_ns[w] < boundary)) begin
+          boundary = window_from_ns[w];
+        end
+        if (window_to_ns[w] > start && window_to_ns[w] < start + span
+            && (boundary < 0 || window_to_ns[w] < boundary)) begin
+          boundary = window_to_ns[w];
+        end
+      end
+      if (boundary >= 0) begin
+        #(boundary - start);
+        wait_cycles(2);
+        continue;
+      end
+
+      expect_fail = 1'b0;
+      faults = "";
+      for (int w = 0; w < windows; w++) begin
+        if (window_from_ns[w] <= start && window_to_ns[w] >= start + span) begin
+          faults = expect_fail ? {faults, ", ", window_fault[w]} : window_fault[w];
+          expect_fail = 1'b1;
+        end
+      end
+      $display("NOTE cycle %0d: BIST pass with %s", cycle, expect_fail ? faults : "no fault");
+      bist_pass(expect_fail, faults, 20, 20);
+
+      ahead = 1'b0;
+      for (int w = 0; w < windows; w++) begin
+        if (window_from_ns[w] > $realtime
+            || (window_to_ns[w] > $realtime && window_to_ns[w] < FAULT_FOREVER_NS)) begin
+          ahead = 1'b1;
+        end
+        if (window_to_ns[w] >= FAULT_FOREVER_NS) begin
+          fault_left = 1'b1;
+        end
+      end
+      if (!ahead) break;
+    end
+  endtask
+
+  // With faults given, their passes come first, straight after reset. A
+  // fault that stays to the end leaves no good SRAM for the bands, so the
+  // run stops after its pass.
+  task automatic run_mbist();
+    int lanes;
+    bit fault_left;
+    initial_reset();
+    read_identity(lanes);
+    if (read_faults()) begin
+      fault_passes(fault_left);
+      if (fault_left) return;
+    end
+    send_band(0);
+    wait_band(0);
+    bist_pass(1'b0, "", 200, 300);
     send_band(1);
     wait_band(1);
     check_end();
