@@ -681,29 +681,10 @@ if {[llength $balanced_clocks]} {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
-# Registers that a level clocks late on purpose, one delay buffer ahead of
-# their leaf, each leaf's share at once
+# Registers that a level clocks late on purpose
 if {[info exists late_registers]} {
-  set late_pins [dict create]
-  foreach pattern $late_registers {
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
-        set clock_pin [$inst findITerm CLK]
-        dict lappend late_pins [[$clock_pin getNet] getName] [sta_pin $clock_pin]
-      }
-    }
-  }
-  set index 0
-  dict for {net_name pins} $late_pins {
-    set point [center [[[driver_iterm [$block findNet $net_name]] getInst] getBBox]]
-    insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name late_$index -net_name late_net_$index \
-      -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
-    puts "cts: [llength $pins] registers on $net_name clocked one buffer late"
-    incr index
-  }
-  if {!$index} {
-    error "cts: no register matches late_registers"
-  }
+  source flow/clock_edits.tcl
+  delay_register_clocks $block $late_registers $balance_buffer late
 }
 
 # Repair at the slow and fast corners, every mode's paths at once

@@ -45,18 +45,18 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 
-# Repair, hold first at the fast corner's extracted delays, then setup;
-# cells that repair did not touch stay where they are
+# Repair, setup first and then hold, so that setup repair removes no hold
+# buffer; cells that repair did not touch stay where they are
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 # Setup repair on the extracted top crashed in incremental global routing
 # (signal 11), so the routes are made again after the edits instead.
-# Without global routes, rebuffering stops (RSZ-0074): setup is repaired by
-# sizing, threshold swaps, pin swaps and cloning only.
+# Without global routes, rebuffering stops (RSZ-0074) and cloning crashed
+# (signal 11): setup is repaired by sizing, threshold and pin swaps only.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
+  -skip_buffering -skip_gate_cloning -verbose
 set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
 repair_timing -hold -hold_margin $eco_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
-  -skip_buffering -verbose
 if {[info exists port_escape]} {
   source flow/port_buffers.tcl
   spread_port_buffers $block $port_escape
