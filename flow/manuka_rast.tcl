@@ -143,7 +143,10 @@ set grt_repair_setup 1
 set grt_repair_hold 1
 set grt_layer_adjustments {}
 
-# Timing ECO on the routed database, before the fillers
-set eco_stage 1
+# Timing ECO on the routed database, before the fillers. Off: in its
+# trial on run A the detailed routing after the repair started again on
+# every net (834,503 violations half way through the first pass), so the
+# final stage reads the routed database.
+set eco_stage 0
 set eco_hold_margin 5
 set eco_setup_iterations 200
