@@ -68,8 +68,32 @@ signoff:
 	$(MAKE) views check-views || status=1; \
 	exit $$status
 
-ci: model-test check-cases unit bench mutants coverage early ci-flow
-	@echo "ci: 8 passed, 0 failed"
+# CI: the groups side by side, each with its log in build/ci. The
+# partition's placement and the top's synthesis are built once, ahead of
+# the two groups that read them. The flow and its early checks are the
+# longest chain, so they get their threads first and mutants most of the
+# rest of CI_CORES.
+CI_CORES ?= $(JOBS)
+ci_share = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
+CI_FLOW_THREADS = $(call ci_share,$(CI_CORES) / 3)
+CI_BENCH_JOBS = $(call ci_share,$(CI_CORES) / 5)
+CI_MUTANT_JOBS = $(call ci_share,$(CI_CORES) - $(CI_FLOW_THREADS))
+ci_make = $(MAKE) --no-print-directory
+
+# The generated table is brought up to date first, so that the flow never
+# rewrites it while a bench group reads it
+ci:
+	@+$(ci_make) rtl/common/exp_table.sv
+	@+bash .ci/groups $(BUILD)/ci \
+		'model-test: $(ci_make) model-test' \
+		'check-cases: $(ci_make) check-cases' \
+		'unit: $(ci_make) unit' \
+		'bench: $(ci_make) bench JOBS=$(CI_BENCH_JOBS)' \
+		'coverage: $(ci_make) coverage JOBS=$(CI_BENCH_JOBS)' \
+		'mutants: $(ci_make) mutants JOBS=$(CI_MUTANT_JOBS)' \
+		'flow: $(ci_make) -j 2 gpl-$(PARTITION) synth-$(TOP) FLOW_THREADS=$(CI_FLOW_THREADS)' \
+		'early<flow: $(ci_make) early JOBS=$(CI_CORES)' \
+		'ci-flow<flow: $(ci_make) ci-flow FLOW_THREADS=$(CI_FLOW_THREADS)'
 
 clean:
 	rm -rf $(BUILD)/*

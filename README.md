@@ -136,7 +136,7 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases, unit benches, sign-off's lock, design and bench groups at both levels, the early constraint checks, and the partition through global placement with its floorplan checks |
+| `make ci` | the test command: model tests, generated cases, unit benches, sign-off's lock, design and bench groups at both levels, mutants, coverage, the early constraint checks at both levels, and the partition through global placement with its floorplan checks. The groups run side by side on `CI_CORES` cores (`.ci/run` gives it the machine's, at most 16), each with its log in `build/ci` |
 | `make place` | both levels through placement (`build/<level>/3_place.odb`) |
 | `make bench` | the top-level testbench at both levels through `signoff` |
 | `make mutants` | sign-off's mutant analysis of the bench |
