@@ -135,6 +135,9 @@ module dispatch (
   logic              table_ovf_q;
   logic              list_ovf_q;
   logic [15:0]       tiles_sent_q;
+  // Kept as a net, so that synthesis adds up the count ahead of px_tready,
+  // which arrives late in the cycle, instead of folding it into the carries
+  (* keep *) logic [15:0] tiles_sent_next;
   logic [15:0]       keyframes_q;
   logic              active_q;
 
@@ -560,13 +563,15 @@ module dispatch (
   assign status_busy = (filling_q != 2'd0) || (full_q != 2'd0) || (in_flight_q != 6'd0);
 
   // COUNT
+  assign tiles_sent_next = tiles_sent_q + 16'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tiles_sent_q <= '0;
       keyframes_q <= '0;
     end else begin
       if (tile_sent) begin
-        tiles_sent_q <= tiles_sent_q + 16'd1;
+        tiles_sent_q <= tiles_sent_next;
       end
       if (band_start && band_keyframe) begin
         keyframes_q <= keyframes_q + 16'd1;
