@@ -3,7 +3,8 @@ Manuka-RAST design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits and mode changes, and
-the budgets. A second review added cases S1 to S3. Each row gives the failing
+the budgets. A second review added cases S1 to S3, a review at RTL freeze
+added R13 and R14, and the first routed tops added L1 to L3. Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Runs named ``+test=...`` are runs of the top-level testbench.
 
@@ -133,3 +134,57 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
        tile occupies the gather and sort stage until compositing is free, and
        ready stays low meanwhile.
      - ``+test=empty`` (empty tiles with ``px_tready`` held low)
+   * - R13
+     - ``ctl_clk`` hung off the ``clk`` trunk would clock the AXI4-Lite slave
+       every 938 ps against its 1,030 ps input budget. Built as a separate
+       tree, it shares no cell with the ``clk`` tree, so each crossing path
+       needs about 0.1 x 470 + 8 = 55 ps of hold delay, and scan hops
+       between the domains fail hold the same way.
+     - serious
+     - ``ctl_clk`` has its own mux, root buffer and tree beside the ``clk``
+       trunk, with the two pins side by side. Hold is repaired on the
+       crossing bits at SS and FF, and a lockup latch stands wherever a
+       chain passes between the domains.
+     - sign-off slack in ``func`` and ``shift`` at SS and FF, the scan shift
+       simulation on the final netlist (run E, :doc:`top_clock_trunk`)
+   * - R14
+     - With a minimum input delay of 0 and budgets measured from the mean
+       arrival, each input register needs about 0.1 x L + 8 ps of hold
+       delay at a latency L: 113 ps at the first routed top's 1,050 ps,
+       which is what filled the strip's ends with 9,278 hold buffers.
+     - serious
+     - A designed distribution with a latency target of about 450 ps at SS:
+       trunk to the partitions' pins at 175 ps, every group balanced to the
+       partitions' internal arrival.
+     - clock latency, port skew and the hold-buffer count in the run record
+       (runs A, C, D and E, :doc:`top_first_route`, :doc:`top_clock_trunk`)
+   * - L1
+     - The tree builder cloned the root test clock mux and moved the clones
+       across the die, where the AND of ``scan_clk`` and ``test_mode``
+       drove them unbuffered: 1.19 ns of slew and 99.5 fF against 92.2 in
+       ``shift``.
+     - serious
+     - Each mux is fixed at its pin with a buffer of its own, the tree
+       builder gets only the nets below, and ``scan_clk`` stands between
+       the two clock pins, so the AND gate drives two muxes 2 um away.
+     - the own clock-slew check in every mode, ``shift`` included, and
+       sign-off's electrical check (run E)
+   * - L2
+     - With every feed-through register packed against its pin and 9,278
+       hold buffers beside them, global routing did not converge at the
+       strip's two ends (5,003 overflowing cells in a probe of run C).
+     - serious
+     - Each row's registers are spread over a band 8 to 40 um inside the
+       edge, and the buffers of every input path are spread from 6 um
+       inside the edge to the register.
+     - global-route overflow of runs D and E (0 after the extra
+       iterations), detailed-route violations of run E
+   * - L3
+     - Equal flops were merged in synthesis, so one broadcast register fed
+       all four partitions, and register arrays were renamed, so 794 RTL
+       registers had no partner in the RTL comparison.
+     - serious
+     - The top's synthesis maps arrays word by word and keeps every RTL
+       register.
+     - sign-off's rtl check (run E)
+

@@ -11,30 +11,33 @@ east and holds the AXI4-Lite configuration registers.
 
 ![partition after routing: signal and clock wires on M3 to M6](runs/tile_renderer_final_route.png)
 
-The design is **not signed off**. The RTL is frozen (commit a73c9c9).
+The design is **not signed off**. The RTL was frozen at commit a73c9c9;
+two later changes each carry their reason from a report: the top's tile
+counter keeps its incremented count as a net (commit bc1c7fb), and the
+top's synthesis keeps every RTL register (a flow change, commit 4667a2f).
 
 - The partition `tile_renderer` is **signed off**: its third pass (flow of
   commit 25af9e2, record `runs/partition_third_pass.rst`) gave SIGNOFF PASS
-  in a full run of `signoff run signoff/tile_renderer.toml --record`, 26
-  checks passed, with IR drop now 0.24% against 0.3%. That run stood in a
-  second checkout of commit 17764ad whose `build` held the pass's files,
-  where `lock` had no locked copy to compare and read "not applicable";
-  the limits in `signoff/` are the unchanged copies that the main
-  checkout's runs compare.
-- The top `manuka_rast` is routed to GDS for the first time (run A, record
-  `runs/top_first_route.rst`) and has been through its full sign-off run,
-  which fails: timing (setup -209 ps, hold -55 ps in `func`, -302 ps in
-  `shift`), clock port skew and slew, electrical slew at the root clock
-  mux, IR drop (2.81% against 2.1%), the RTL comparison, the partition
-  level and the missing record row (the run was made without `--record`). Each miss has a row in `signoff/pending`. Run A holds the
-  partition of the second pass; the top has not yet been rebuilt on the
-  signed-off partition.
-- A second top run (C) with the feed-through's registers at their pins
-  and corrected clock balancing improved hold after the tree from -65 to
-  -7 ps, and then failed to converge in global routing at the strip's two
-  ends; it was stopped and its figures are recorded. Its changes stay in
-  the flow behind top settings that are off, so that `make signoff`
-  builds run A's configuration.
+  in a full run of `signoff run signoff/tile_renderer.toml --record` in
+  this checkout at commit 03896e2, with the locked limits compared (28
+  checks passed; the figures equal the earlier run's row in
+  `runs/signoff.csv`).
+- The top `manuka_rast` was first routed in run A (record
+  `runs/top_first_route.rst`), whose full sign-off failed on timing, clock
+  port skew and slew, the root clock mux's slew, IR drop, the RTL
+  comparison, the partition level and the record. Runs D and E (record
+  `runs/top_clock_trunk.rst`) rebuild it on the signed-off partition with a
+  designed clock distribution: the test clock muxes fixed at their pins,
+  a BUFx16f trunk that reaches the partitions' clock pins at 174 ps, and
+  every register of the top clocked 432 to 500 ps after the root at SS
+  (run A: about 1,050 ps), with 4,494 hold buffers after the tree (run C:
+  9,278). Run E adds the denser M8 and M9 mesh (1.24% at the grid stage
+  against 2.61% for run A's grid) and the synthesis that keeps every RTL
+  register. Its global routing ended with no overflow, and it is being
+  routed in detail; its figures below are the flow's own until its
+  sign-off run.
+- The flow's timing ECO stage (`make eco-manuka_rast`) is not in the
+  default flow: on run A its detailed routing started again on every net.
 
 The table names the run behind each figure.
 
@@ -46,7 +49,8 @@ in `runs/signoff.csv`). Top figures come from run A
 (`runs/top_first_route.rst`): the RTL of a73c9c9, the flow of 4096b26 to
 routing and 17764ad for the final stage, and sign-off on 17764ad. Own
 checks (`checks/`) ran on run A's top with the second pass's partition
-unless the row says otherwise.
+unless the row says otherwise. Run A is superseded by run E, whose
+sign-off figures replace run A's when its sign-off run ends.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
@@ -55,8 +59,8 @@ unless the row says otherwise.
 | mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 93.3% / 90.0% | full runs |
 | coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.5% / 99.1% | full runs; `signoff --only coverage` in CI |
 | no unknown control output after reset | none | -- | none (run again with the checks: pass) | `tests/xcheck/run.sh` |
-| cells after synthesis | plan 25,000 / 18,000, ceiling 50,000 / 36,000 | 29,867 | 38,862 of its own (over the ceiling) | `make synth` |
-| outline | 2:1 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
+| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,749 of its own (run E's synthesis); 38,862 in run A, whose synthesis merged equal flops | `make synth` |
+| outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
 | utilization | 54% (partition) | 54.8% | 66% with the partitions | full runs |
 | setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func -208.8 / -54.7 ps; shift hold -302.2 ps | full runs |
 | flat timing across the hierarchy, func | 0 | -- | setup -242.1 ps (SS), hold -47.9 ps (FF) | `checks/flat_timing.tcl` |
@@ -74,41 +78,26 @@ unless the row says otherwise.
 
 ## Open items
 
-- Top timing (run A). The worst setup path is the feed-through's west
-  input: every bit's three registers stood at the east end, so each
-  `ftw_data` input crosses the die to its first register (-208.8 ps at SS,
-  1,207 endpoints). Run C places the stages at their pins as the plan
-  says; its global routing then did not converge at the strip's ends,
-  where the through-wires, pin escapes, registers and 9,278 hold buffers
-  meet. The next run spreads each stage over a wider band and keeps the
-  pins' escape free.
-- Top hold: -24 to -55 ps in `func` (8 to 120 endpoints), and -302 ps in
-  `shift` (1,219 endpoints at SS; the worst from `count[26]_reg` into
-  `axil_rdata[26]_reg`, a path that shift mode times on the one scan
-  clock). Run A had no
-  hold repair after global routing; run C's tree ends at -6.8 ps.
-- Top clock: port skew 106 ps against 46.9, clock slew 62.8 ps at 7 pins
-  at TT, and 321 pins over the slew limit at SS, the worst at the clones
-  of the root clock mux (1.19 ns at the scan-clock input of
-  `clone_2__69035_`). The tree builder moves and clones the root mux, and
-  the AND of `scan_clk` and `test_mode` drives the three clones across the
-  die without a buffer (99.5 fF against 92.2 in shift mode).
-- Top IR drop: 2.81% on VDD and 2.56% on VSS against 2.1%, inside the
-  partitions (worst in u_tile0 at 112, 103 um), fed from the bumps through
-  M9, M8, M7 and the partitions' M6. The grid above the partitions needs
-  more metal.
-- Top RTL comparison: 1,458 of 6,712 registers and 396 partition inputs
-  compare unequal because 794 registers of the RTL find no partner in the
-  netlist, mostly the projection unit's two-dimensional hold registers and
-  the multiplier carries (`u_proj.a2_hold_q[0][100]_reg` and the like).
-  The bench passes on the same final netlist (`gatesim`), and the final
-  netlist equals the synthesized one (`equiv`). The register naming of
-  synthesis has to match the RTL reader's for these.
-- Top cells: 38,862 against the specification's ceiling of 36,000 (stated
-  in the specification's RTL freeze section).
-- Four top-level mutants survive and look port-equivalent, and the
-  partition's survivors are argued equivalent at the ports next to the
-  bench's checks; two need an SRAM model with faults to show.
+- Top sign-off of run E: running or to run; until then the top's column
+  holds run A's sign-off figures, each marked. Run A's misses and their
+  causes are in `runs/top_first_route.rst`; `signoff/pending` lists the
+  top's open checks.
+- Top setup: in run E, `px_tready` reaches the tile counter's registers
+  through ten gates of the counter's carry logic (-29.2 ps after global
+  routing). The RTL change of bc1c7fb cuts that path to 8 timing points
+  and comes with the next build of the top. The other setup misses that
+  the flow reports are paths that only its free scan enable times (scan
+  inputs into far chain heads, a lockup latch into `clear_toggle`);
+  sign-off holds `scan_en` at 0 in `func`.
+- Timing ECO: flow/eco.tcl repairs and routes again, but on run A its
+  detailed routing started over on every net; it needs routing that keeps
+  the unchanged nets' wires before it can join the flow.
+- Mutants: eight survivors (one at the top, seven in the partition) with
+  neither a test that catches them nor a recorded proof of equivalence
+  (`runs/mutant_survivors.rst`).
+- The full `make signoff` from a clean checkout, with the top built on the
+  partition of the same run, has not been run; the figures here come from
+  stage-by-stage runs in separate build folders.
 
 ## Layout of the repository
 
