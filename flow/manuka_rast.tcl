@@ -54,8 +54,12 @@ set clock_pin_size {0.024 0.084}
 set feed_preplace 1
 set feed_band_start 8.0
 set feed_band_width 32.0
-# Registers that drive south-edge pins, placed in the strip's lowest row
-set strip_registers {mbist_done_reg mbist_fail_reg}
+# Single registers placed at their pins, by register and port
+set pin_registers {
+  mbist_done_reg mbist_done
+  mbist_fail_reg mbist_fail
+  u_feed.u_east.in_valid_reg ftw_valid
+}
 set feed_stages {
   west ftw_data {u_feed.u_east.in_data[%d]_reg}
   east fte_data {fte_data[%d]_reg u_feed.u_east.skid_data[%d]_reg}

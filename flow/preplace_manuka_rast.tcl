@@ -227,35 +227,51 @@ foreach {side port cells} $feed_stages {
     $placed $side $port [llength $rows] $per_row]
 }
 
-# Registers of south-edge outputs in the strip's lowest row above their
-# pins. Next to the pins in the south routing channel (the BIST flags, run
-# of this flow's first tree), they were clocked 135 ps after every other
-# register, at the end of the longest branch.
-set lowest_row [lindex $strip_rows 0]
+# Single registers at their pins: in the strip's row nearest a west or
+# east pin, at the feed-through's band, or in its lowest row above a south
+# pin. Left to the placer, the BIST flags stood in the south channel,
+# clocked 135 ps after every other register (run D), and the feed-through's
+# valid register stood at the east end, so ftw_valid crossed the die
+# (-40 ps in run E).
 set fixed_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
     lappend fixed_boxes [$inst getBBox]
   }
 }
-foreach name $strip_registers {
+foreach {name port} $pin_registers {
   set inst [$block findInst $name]
-  set bterm [$block findBTerm [string range $name 0 end-4]]
+  set bterm [$block findBTerm $port]
   if {$inst eq "NULL" || $bterm eq "NULL"} {
-    error "preplace: no register $name or no port for it"
+    error "preplace: no register $name or no port $port"
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set row_box [$lowest_row getBBox]
-  set site [[$lowest_row getSite] getWidth]
-  set x [expr {[$row_box xMin] + int(round(double($x - [$row_box xMin]) / $site)) * $site}]
-  set x [row_fit [list $lowest_row $x [row_blocked $lowest_row]] [[$inst getMaster] getWidth] west]
-  if {$x eq ""} {
-    error "preplace: no room for $name in the strip's lowest row"
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set band [expr {round(($feed_band_start + 0.5 * $feed_band_width) * $dbu)}]
+  if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+    set row ""
+    foreach candidate $strip_rows {
+      set row_box [$candidate getBBox]
+      if {$row eq "" || abs([$row_box yMin] - $pin_y) < abs([[$row getBBox] yMin] - $pin_y)} {
+        set row $candidate
+      }
+    }
+    set x [expr {[$box xMin] == [$die xMin] ? [$die xMin] + $band : [$die xMax] - $band}]
+  } else {
+    set row [lindex $strip_rows 0]
+    set x $pin_x
   }
-  $inst setOrient [$lowest_row getOrient]
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set x [expr {[$row_box xMin] + int(round(double($x - [$row_box xMin]) / $site)) * $site}]
+  set x [row_fit [list $row $x [row_blocked $row]] [[$inst getMaster] getWidth] west]
+  if {$x eq ""} {
+    error "preplace: no room for $name in its row"
+  }
+  $inst setOrient [$row getOrient]
   $inst setLocation $x [$row_box yMin]
   $inst setPlacementStatus FIRM
   lappend fixed_boxes [$inst getBBox]
-  puts [format "preplace: %s at (%.2f, %.2f)" $name [microns $x] [microns [$row_box yMin]]]
+  puts [format "preplace: %s at (%.2f, %.2f) for %s" $name [microns $x] [microns [$row_box yMin]] $port]
 }

@@ -88,6 +88,10 @@ module dispatch (
   logic [8:0]        index_q;
   logic [3:0]        seen_low_q;
   logic [5:0]        in_flight_q;
+  // Both outcomes kept as nets, so that px_tready, which arrives late in
+  // the cycle, only selects between them
+  (* keep *) logic [5:0] in_flight_held;
+  (* keep *) logic [5:0] in_flight_sent;
   logic [3:0]        ready_seen;
   logic [3:0]        ovf_seen;
   logic              empty_q;
@@ -307,11 +311,16 @@ module dispatch (
   // Tiles in flight, from assignment to the last beat on the pixel stream
   assign tile_sent = px_tvalid && px_tready && px_tlast;
 
+  assign in_flight_held = in_flight_q + (count_pass ? 6'(served_count) : 6'd0);
+  assign in_flight_sent = in_flight_held - 6'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight_q <= '0;
+    end else if (tile_sent) begin
+      in_flight_q <= in_flight_sent;
     end else begin
-      in_flight_q <= in_flight_q + (count_pass ? 6'(served_count) : 6'd0) - 6'(tile_sent);
+      in_flight_q <= in_flight_held;
     end
   end
 
