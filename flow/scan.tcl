@@ -208,6 +208,16 @@ proc stitch_scan_chains {chain_count chain_limit report} {
     lappend strips $order
   }
 
+  # Strips by the mean x of their flops, so that each goes to the port
+  # pair nearest along the edge: where a later domain starts again in the
+  # west, its strips would otherwise take eastern ports
+  set placed {}
+  foreach order $strips {
+    set xs [lmap entry $order {lindex [flop_point [lindex $entry 0]] 0}]
+    lappend placed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $order]
+  }
+  set strips [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
+
   # Stitch: scan_in, SI <- previous QN (through a lockup latch where the
   # domain changes), scan_out
   set file [open $report w]
