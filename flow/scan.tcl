@@ -234,7 +234,7 @@ proc stitch_scan_chains {chain_count chain_limit report} {
     foreach entry $order {
       lassign $entry inst root
       if {$previous ne "" && $root ne [lindex $previous 1]} {
-        set net [insert_lockup $block [lindex $previous 0] $net [incr lockups]]
+        set net [insert_lockup $block [lindex $previous 0] $net [incr lockups] $inst]
       }
       set si [$inst findITerm SI]
       $si disconnect
@@ -253,9 +253,12 @@ proc stitch_scan_chains {chain_count chain_limit report} {
 
 # A lockup latch after a chain's last flop of one domain: transparent
 # while that flop's clock is low, so the next domain's flop takes the old
-# bit whatever the skew between the trees. Its output net has a name of
+# bit whatever the skew between the trees. It stands at the next flop: its
+# path to that flop has half a cycle, and the wire between the domains
+# goes ahead of it, where the path has the whole cycle (from the previous
+# flop, run E's latch lost 26 ps of its half cycle to four wire buffers). Its output net has a name of
 # its own, since Verilog gives nets and instances one namespace.
-proc insert_lockup {block flop net number} {
+proc insert_lockup {block flop net number next} {
   global lockup_master
   set master [[ord::get_db] findMaster $lockup_master]
   set latch [odb::dbInst_create $block $master "scan_lockup_$number"]
@@ -263,7 +266,7 @@ proc insert_lockup {block flop net number} {
   [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
   set output [odb::dbNet_create $block "scan_lockup_net_$number"]
   [$latch findITerm Q] connect $output
-  $latch setLocation {*}[$flop getLocation]
+  $latch setLocation {*}[$next getLocation]
   $latch setPlacementStatus PLACED
   return $output
 }
