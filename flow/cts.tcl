@@ -573,14 +573,27 @@ proc view_latency {} {
 
 # Delay buffers after a group's driver, named in sequence
 set balance_count 0
+# The delay goes ahead of the group's driver where a level asks for it,
+# so that the driver, not the last delay buffer, drives the group's net.
+# After the driver, a BUFx4 drove a leaf net 150 um long to two partition
+# reset registers (232 ps of clock slew at TT, run E).
 proc add_delay {group count} {
-  global balance_buffer balance_count
+  global balance_buffer balance_count balance_ahead
   lassign $group driver sinks kind
   for {set i 0} {$i < $count} {incr i} {
     set point [center [$driver getBBox]]
     set location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
-    insert_buffer -buffer_cell $balance_buffer -net [sta_net [[driver_output $driver] getNet]] -location $location \
-      -buffer_name balance_$balance_count -net_name balance_net_$balance_count
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {[info exists balance_ahead] && $balance_ahead && $input ne "NULL"} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [list [sta_pin $input]] -location $location \
+        -buffer_name balance_$balance_count -net_name balance_net_$balance_count
+    } else {
+      insert_buffer -buffer_cell $balance_buffer -net [sta_net [[driver_output $driver] getNet]] -location $location \
+        -buffer_name balance_$balance_count -net_name balance_net_$balance_count
+    }
     incr balance_count
   }
 }
@@ -605,7 +618,14 @@ if {[llength $balanced_clocks]} {
     if {$driver eq ""} {
       set pins [lmap iterm $sinks {sta_pin $iterm}]
       set point [center [[[lindex $sinks 0] getInst] getBBox]]
-      insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name balance_split_$index \
+      set split_buffer $balance_buffer
+      if {[info exists balance_ahead] && $balance_ahead} {
+        set xs [lmap iterm $sinks {lindex [center [[$iterm getInst] getBBox]] 0}]
+        set ys [lmap iterm $sinks {lindex [center [[$iterm getInst] getBBox]] 1}]
+        set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set split_buffer $sram_clock_buffer
+      }
+      insert_buffer -buffer_cell $split_buffer -load_pins $pins -buffer_name balance_split_$index \
         -net_name balance_split_net_$index \
         -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
       lset groups $index 0 [[driver_iterm [[lindex $sinks 0] getNet]] getInst]

@@ -123,6 +123,9 @@ set balance_spread 40
 # The target is the latest group of at least this many registers, or the
 # blocks' registers if later
 set balance_min_sinks 10
+# Delay buffers ahead of each group's driver, and a split group's own
+# driver a clock buffer at its sinks' centre
+set balance_ahead 1
 # The tile counter's increment follows px_tready, which arrives 470 ps
 # into the cycle, through the counter's carry logic (33 ps short at
 # global route): its registers are clocked one buffer late, within the
