@@ -124,8 +124,12 @@ set balance_spread 40
 # blocks' registers if later
 set balance_min_sinks 10
 # Delay buffers ahead of each group's driver, and a split group's own
-# driver a clock buffer at its sinks' centre
-set balance_ahead 1
+# driver a clock buffer at its sinks' centre. Off: in run F a group of
+# nine direct sinks spread over 300 um then ended at 625 ps, and hold
+# repair stopped at -124 ps on their scan hops; the sinks need clustering
+# first. Run E, with it off, had clock slew up to 232 ps at TT on leaf
+# nets that a BUFx4 of the delay chain drove.
+set balance_ahead 0
 # The tile counter's increment follows px_tready, which arrives 470 ps
 # into the cycle, through the counter's carry logic (33 ps short at
 # global route): its registers are clocked one buffer late, within the

@@ -81,6 +81,88 @@ procedure of the tree stage. Run D was not routed.
 Run E's global routing ended with no overflow after 7 extra iterations
 (13.5% of the tracks), before repair at -49.2 ps setup and -12.1 ps hold.
 
+Run E's global routing ended with no overflow after 7 extra iterations
+(13.5% of the tracks), before repair at -49.2 ps setup and -12.1 ps hold;
+repair added 620 hold buffers. Detailed routing ended with 0 violations
+and 0 antenna violations after 61 minutes on 8 threads (14,425 violations
+after the first pass, 1,546 after the second), and the final stage, the
+GDS and the pictures took 3 minutes more.
+
+.. image:: manuka_rast_run_e_route.png
+
+Sign-off of run E
+-----------------
+
+``signoff run signoff/manuka_rast.toml --record -j 11`` in the main
+checkout (65 minutes, DRC last) on the routed run E and the partition's
+signed-off third pass: 23 checks passed, and the verdict was FAIL. The
+RTL comparison, IR and record passed their items and failed only because
+``signoff/pending`` still held rows for them (removed after the run).
+Open: slack, clocks, electrical and levels. The sign-off read the RTL of
+the working tree, which by then held the dispatcher's change of bc1c7fb
+(functionally equal, and run E's netlist was synthesized before it), so
+the partition's earlier sign-off no longer matched the files that its
+bench reads (``levels``).
+
+==============================  ====================  ==================
+Figure                          Run A                 Run E
+==============================  ====================  ==================
+setup / hold, func SS (ps)      -208.8 / -24.0        -25.8 / -1.9
+hold, func FF / shift FF (ps)   -54.7 / -203.4        -5.2 / -7.9
+clock latency (ps)              1,047.5               440.2
+port skew, limit 46.9 (ps)      106.4                 50.4 (FF)
+clock slew at TT, limit 60      62.8                  232.0
+IR drop, limit 2.1%             2.81%                 1.30%
+RTL comparison                  794 registers         pass
+                                unpartnered
+mutants, all / control          93.3% / 90.0%         96.7% / 95.0%
+coverage, lines / branches      99.5% / 99.1%         99.8% / 99.4%
+DRC, LVS                        0, pass               0, pass
+power on the workload           184.66 mW             185.91 mW
+==============================  ====================  ==================
+
+The setup misses (5 endpoints at SS): the lockup latch of chain 9 into
+``clear_toggle[1]_reg``'s scan input (-25.8 ps, half a cycle across the
+strip), ``ftw_valid`` into the feed-through's valid register, which the
+placer put at the east end (-21.5 ps), and ``px_tready`` into the tile
+counter (-9.8 ps) and ``in_flight_q`` (-4.2 ps). The hold misses are
+scan hops of the east feed-through and ``fte_ready`` into the skid buffer
+in ``shift`` at FF. The clock slew misses are leaf nets driven by the
+last BUFx4 of a balancing chain (the worst a 150 um net to two partition
+reset registers), and the port-skew miss is the east feed-through at FF,
+50 ps after the mean. The electrical misses are the scan input of the
+first flop of chains that began 500 um from their ports (0.55 ns).
+
+Own checks on run E (``make -f checks/checks.mk checks`` with the
+partition's third pass): layout targets, four-state run and scan shift at
+both levels pass; flat timing fails (func setup -35.7 ps at SS, hold
+-5.2 ps at FF; shift hold -5.2 ps; run A: -242.1, -47.9 and -302 ps); the
+top's clock slew fails in every mode (255.8 ps at SS, 267 pins over
+60 ps, the same leaf nets); the BIST run on the netlists did not run,
+because its simulation build and the power check's were started together
+in one folder and the compiler's precompiled header broke (a fault of how
+the checks were started, not of the netlists).
+
+Fixes after run E
+-----------------
+
+Each has its commit and waits for the next build (run F):
+
+- the lockup latch at the next domain's first flop (eda36ae);
+- the feed-through's valid register at its pin with the BIST flags
+  (2acd9af);
+- the tile counter's and ``in_flight_q``'s next values kept as nets, so
+  that ``px_tready`` only selects (bc1c7fb, 2acd9af);
+- the top's own scan ports split between the west and the spare column,
+  and strips given to ports by their mean x (375b691);
+- the balancing's delay ahead of each group's driver (0b57306).
+
+Run F, from the flow of 0b57306, has its tree: groups balanced to
+455 ps, but one group of nine direct sinks (the partition reset registers
+among them, spread over 300 um) ended at 625 ps behind a BUFx12 at their
+centre, and hold repair after the tree stopped at -124 ps on their scan
+hops. That group needs its sinks clustered before it gets a driver.
+
 Open
 ----
 
