@@ -310,30 +310,30 @@ The chain count and the BIST length follow from the RTL and stand.
      - 530 to 777
      - run A shift models, top registers only, superseded
    * - mean arrival of the ``clk`` port registers (ps)
-     - 885.6
-     - 675.7
-     - 556.5
-     - run A sign-off, superseded
+     - 420.3
+     - 319.6
+     - 260.6
+     - run E sign-off (run A: 885.6, 675.7, 556.5)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 890.5
-     - 656.9
-     - 518.3
-     - run A sign-off, superseded
+     - 413.6
+     - 307.1
+     - 245.1
+     - run E sign-off (run A: 890.5, 656.9, 518.3)
    * - port skew of ``clk``, limit 46.9 ps (ps)
-     - 106.4
-     - 91.3
-     - 83.7
-     - run A sign-off, fails, superseded
-   * - worst setup slack in func, at SS on the west feed-through inputs (ps)
-     - -208.8
-     - -126.0
-     - -78.6
-     - run A sign-off, fails, superseded
+     - --
+     - --
+     - 50.4
+     - run E sign-off, fails at FF (run A: 106.4 at SS)
+   * - worst setup slack in func (ps)
+     - -25.8
+     - +42.0
+     - +80.6
+     - run E sign-off, fails at SS (run A: -208.8 at SS)
    * - worst hold slack in func / in shift (ps)
-     - -24.0 / -302.2
-     - -37.8 / -242.3
-     - -54.7 / -203.4
-     - run A sign-off, fails, superseded
+     - -1.9 / -1.9
+     - -0.2 / -0.2
+     - -5.2 / -7.9
+     - run E sign-off, fails (run A: down to -54.7 / -302.2)
    * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
      - 328.0
      - 380.6
@@ -356,9 +356,9 @@ The chain count and the BIST length follow from the RTL and stand.
      - run A timing models, without derates, superseded
    * - power at full load, all cells and SRAMs (mW)
      - --
-     - 184.66
+     - 185.91
      - --
-     - run A sign-off, estimate, superseded
+     - run E sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
      - 68.15 / 20.28 / 4.88
@@ -379,11 +379,11 @@ The chain count and the BIST length follow from the RTL and stand.
      - 3.24 / 17.40
      - --
      - run A power check, superseded
-   * - static IR drop, VDD / VSS, limit 2.1% (top share)
+   * - static IR drop, limit 2.1% (top share)
      - --
-     - 2.81% / 2.56%
+     - 1.30%
      - --
-     - run A sign-off, estimate, fails, superseded
+     - run E sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%
