@@ -22,8 +22,9 @@ tile counter's and the tiles-in-flight count's next values as nets so that
   in a full run of `signoff run signoff/tile_renderer.toml --record` in
   this checkout at commit 03896e2, with the locked limits compared (28
   checks passed; the figures equal the earlier run's row in
-  `runs/signoff.csv`). Its bench reads the dispatcher's RTL, which changed
-  after that run, so the run is made again.
+  `runs/signoff.csv`), and again at commit 788eca2 after the dispatcher's
+  RTL changes, which its bench reads: SIGNOFF PASS, 28 checks, the same
+  figures.
 - The top `manuka_rast` is rebuilt on that partition with a designed clock
   distribution (run E, record `runs/top_clock_trunk.rst`, flow of commit
   469c010 with the settings named there, picture below): each test clock
