@@ -138,10 +138,13 @@ partition's third pass): layout targets, four-state run and scan shift at
 both levels pass; flat timing fails (func setup -35.7 ps at SS, hold
 -5.2 ps at FF; shift hold -5.2 ps; run A: -242.1, -47.9 and -302 ps); the
 top's clock slew fails in every mode (255.8 ps at SS, 267 pins over
-60 ps, the same leaf nets); the BIST run on the netlists did not run,
-because its simulation build and the power check's were started together
-in one folder and the compiler's precompiled header broke (a fault of how
-the checks were started, not of the netlists).
+60 ps, the same leaf nets); power ratios pass (idle 7.4% and one partition
+30.9% of 69.38 mW full-load standard-cell power at TT, no SRAM enable in
+a waiting partition). The BIST run on the netlists first broke, because
+its simulation build and the power check's were started together in one
+folder and the compiler's precompiled header broke; run alone after the
+power check, it passes (``mbist_done`` after 5,126 cycles, 5,120 enables
+on each of the 28 SRAMs).
 
 Fixes after run E
 -----------------

@@ -73,14 +73,14 @@ where it helps to compare.
 | clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 440.2 ps, 125.7 ps, port skew 50.4 ps at FF (fails; run A 1,047.5 ps and 106.4 ps) | full runs |
 | clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | sign-off: 232.0 ps at TT on 9 of 7,220 pins (fails); own check: 255.8 ps at SS, 267 of 8,800 pins over, the same in every mode, worst at leaf nets that a delay buffer drives (fails; run A 1,190.5 ps in `shift`) | full runs; `checks/clock_slew.py` |
 | scan shift through every chain, final netlist | pass | pass (16 chains) | pass (20 chains with the partitions' 64, run E) | `checks/scan_shift.py` |
-| MBIST on all 28 SRAMs, final netlists | pass | -- | not run on run E (its build broke when started beside the power check's; run A: pass); the bench's BIST run flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (run E: `mbist_done` after 5,126 cycles, 5,120 enables on each SRAM); the bench's BIST run also flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `checks/targets.py` |
 | layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass (run E) | `checks/targets.py` |
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | full runs |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass (run E) | full runs |
 | power | -- | 38.75 mW on the workload | 185.91 mW on the workload (macros 173.42 mW, estimates) | full runs |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | FAIL: 23 passed; open slack, clocks, electrical, levels; rtl, ir, record failed on obsolete pending rows | full runs |
-| idle and one-partition power ratios | 15% and 40% | -- | run A: 7.2% and 29.8% of 68.15 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass); run E's check had not ended at this commit | `checks/power.py` |
+| idle and one-partition power ratios | 15% and 40% | -- | 7.4% and 30.9% of 69.38 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run E) | `checks/power.py` |
 
 ## Open items
 
