@@ -295,15 +295,15 @@ The chain count and the BIST length follow from the RTL and stand.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 760 to 1,002
-     - 577 to 777
-     - 470 to 650
-     - run A timing models, superseded
+     - 368 to 464
+     - 277 to 367
+     - 226 to 313
+     - run E timing models (run A: 760 to 1,002 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 868 to 899
-     - 642 to 663
-     - 507 to 524
-     - run A timing models, superseded
+     - 396 to 421
+     - 293 to 314
+     - 233 to 252
+     - run E timing models (run A: 868 to 899 at SS)
    * - ``scan_clk`` insertion delay in shift, earliest to latest (ps)
      - 907 to 1,294
      - 661 to 963
