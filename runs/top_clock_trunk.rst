@@ -133,6 +133,12 @@ reset registers), and the port-skew miss is the east feed-through at FF,
 50 ps after the mean. The electrical misses are the scan input of the
 first flop of chains that began 500 um from their ports (0.55 ns).
 
+After the partition's sign-off was made again on the current files and
+the obsolete pending rows went, a second full run on the same databases
+(checkout of 6d35f9c, ``-j 10``, 80 minutes) gave SIGNOFF OPEN: 26 checks
+passed, with slack, clocks and electrical open and the same figures.
+``make check-views`` on run E's views passed 80 arcs at each corner.
+
 Own checks on run E (``make -f checks/checks.mk checks`` with the
 partition's third pass): layout targets, four-state run and scan shift at
 both levels pass; flat timing fails (func setup -35.7 ps at SS, hold

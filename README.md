@@ -35,11 +35,13 @@ tile counter's and the tiles-in-flight count's next values as nets so that
   routed with 0 violations in 61 minutes. Its full sign-off
   (`--record`, on commit bc1c7fb's checkout) passed 23 checks, among them
   the RTL comparison, IR (1.30% against 2.1%), DRC, LVS, power, mutants and
-  coverage, and the verdict was **FAIL**: slack (-25.8 ps setup, -7.9 ps
-  hold), clock slew (232 ps at TT on 9 pins) and port skew (50.4 ps at FF),
-  scan-input slew (0.55 ns) and levels stay open in `signoff/pending`;
-  rtl, ir and record failed only on pending rows that the run made
-  obsolete, which are removed.
+  coverage; rtl, ir and record failed only on pending rows that the run
+  made obsolete, and levels on the partition's RTL record. After those
+  rows went and the partition's sign-off was made again, the second full
+  run on the same databases (checkout of 6d35f9c) gave **SIGNOFF OPEN**:
+  26 checks passed, and slack (-25.8 ps setup, -7.9 ps hold), clock slew
+  (232 ps at TT on 9 pins) and port skew (50.4 ps at FF), and scan-input
+  slew (0.55 ns) stay open in `signoff/pending`.
 - Each of run E's misses has its cause found and a fix committed after it
   (listed in the record); they wait for the next build of the top.
 - The flow's timing ECO stage (`make eco-manuka_rast`) is not in the
@@ -79,8 +81,9 @@ where it helps to compare.
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | full runs |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass (run E) | full runs |
 | power | -- | 38.75 mW on the workload | 185.91 mW on the workload (macros 173.42 mW, estimates) | full runs |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | FAIL: 23 passed; open slack, clocks, electrical, levels; rtl, ir, record failed on obsolete pending rows | full runs |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 26 passed; open slack, clocks, electrical, each with its row in `signoff/pending` (run E, second run at 6d35f9c) | full runs |
 | idle and one-partition power ratios | 15% and 40% | -- | 7.4% and 30.9% of 69.38 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run E) | `checks/power.py` |
+| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run E) | `make check-views` |
 
 ## Open items
 
