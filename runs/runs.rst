@@ -165,3 +165,25 @@ routing, so they are not measured yet.
      - 38,862 synthesized
      - 85,575 with partitions and SRAMs
      - 66%
+   * - :doc:`top_clock_trunk`, run D
+     - manuka_rast
+     - global routing repair (stopped)
+     - -32.7 (flow, global route)
+     - --
+     - +4.6 (flow, tree)
+     - 0
+     - --
+     - 38,862 synthesized
+     - --
+     - 66%
+   * - :doc:`top_clock_trunk`, run E
+     - manuka_rast
+     - GDS, full sign-off (open)
+     - -25.8
+     - -70.2
+     - -7.9
+     - 0
+     - 0
+     - 39,741 synthesized
+     - 85,475 with partitions and SRAMs
+     - 66%
