@@ -355,7 +355,10 @@ east stage at the east edge, each bit's registers in the row nearest its pins
 and each row's registers spread over a band from 8 to 40 um inside the edge,
 so that the pins' wires keep their escape. The test pins and the partitions'
 scan ports are on the south edge, apart from ``scan_clk``, which stands with
-the other clock pins.
+the other clock pins. The scan ports of the top's own 20 chains are on the
+north edge, each above its chain's first or last flop in the strip, since
+from the south edge the chains in the middle of the strip ran up to 500 um
+to their pins.
 
 The partitions take M1 to M6 and M7 runs north to south, so the strip carries
 every horizontal wire of the top. At its busiest cut it carries the

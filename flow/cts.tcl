@@ -5,6 +5,7 @@
 # is built so that the port budgets count from its mean arrival.
 source flow/load.tcl
 source flow/scan.tcl
+source flow/clock_edits.tcl
 read_db $out/3_place.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -429,6 +430,14 @@ if {[llength $balanced_clocks] && [info exists balance_repair_first] && $balance
   estimate_parasitics -placement
 }
 
+# Clock slew where a level sets a target, before the arrivals are read.
+# Run E's tree reached 96 to 134 ps at SS at the tree builder's level
+# buffers and 222 ps at the SRAM clock buffers, whose net the tree
+# builder's repair had left 120 um long.
+if {[info exists clock_slew_target]} {
+  repair_clock_slew $block $root_nets $clock_slew_target $clock_slew_rounds
+}
+
 # 7. Balancing. Below each clock's root, every subtree whose sinks are all
 # registers (or all hardened blocks) is a group, and sinks of different
 # kinds on one net form a group each. A block's sinks count with its
@@ -611,32 +620,39 @@ if {[llength $balanced_clocks]} {
     }
   }
 
-  # Sinks that share a net with other kinds get a buffer of their own
+  # Sinks that share a net with other kinds get a buffer of their own, one
+  # for each cluster of them. In one group (run F), nine sinks spread over
+  # 160 um behind one buffer, which the tree builder's leaf had reached
+  # from 200 um away.
   set index 0
+  set clustered {}
   foreach group $groups {
     lassign $group driver sinks kind
-    if {$driver eq ""} {
-      set pins [lmap iterm $sinks {sta_pin $iterm}]
-      set point [center [[[lindex $sinks 0] getInst] getBBox]]
-      set split_buffer $balance_buffer
-      if {[info exists balance_ahead] && $balance_ahead} {
-        set xs [lmap iterm $sinks {lindex [center [[$iterm getInst] getBBox]] 0}]
-        set ys [lmap iterm $sinks {lindex [center [[$iterm getInst] getBBox]] 1}]
-        set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set split_buffer $sram_clock_buffer
-      }
-      insert_buffer -buffer_cell $split_buffer -load_pins $pins -buffer_name balance_split_$index \
-        -net_name balance_split_net_$index \
-        -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
-      lset groups $index 0 [[driver_iterm [[lindex $sinks 0] getNet]] getInst]
+    if {$driver ne ""} {
+      lappend clustered $group
+      continue
     }
-    incr index
+    foreach cluster [sink_clusters $sinks $cts_cluster_diameter $cts_cluster_size] {
+      set xs [lmap iterm $cluster {lindex [center [[$iterm getInst] getBBox]] 0}]
+      set ys [lmap iterm $cluster {lindex [center [[$iterm getInst] getBBox]] 1}]
+      set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      insert_buffer -buffer_cell $sram_clock_buffer -load_pins [lmap iterm $cluster {sta_pin $iterm}] \
+        -buffer_name balance_split_$index -net_name balance_split_net_$index \
+        -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+      lappend clustered [list [[driver_iterm [[lindex $cluster 0] getNet]] getInst] $cluster $kind]
+      incr index
+    }
   }
+  set groups $clustered
   estimate_parasitics -placement
 
   # Rounds: one buffer to measure the step, then four fifths of the count
   # that closes the gap, since later buffers drive shorter wires than the
-  # first, until the gap is within the tolerance
+  # first, until the gap is within the tolerance. A step is taken as at
+  # least a lightly loaded BUFx4's delay: ahead of a split group's buffer,
+  # the first delay buffer also took load off the long wire before it,
+  # measured as 5 ps, and the group ended 170 ps late (run F).
+  set balance_step_floor 15.0
   set step [dict create]
   set target 0.0
   for {set round 0} {$round < 5} {incr round} {
@@ -671,7 +687,7 @@ if {[llength $balanced_clocks]} {
       }
       if {[dict exists $step $name]} {
         lassign [dict get $step $name] before count
-        set per_buffer [expr {max(5.0, ($mean - $before) / $count)}]
+        set per_buffer [expr {max($balance_step_floor, ($mean - $before) / $count)}]
         set count [expr {min($balance_limit, max(1, int(floor(0.8 * $gap / $per_buffer))))}]
       } else {
         set count 1
@@ -703,8 +719,10 @@ if {[llength $balanced_clocks]} {
 
 # Registers that a level clocks late on purpose
 if {[info exists late_registers]} {
-  source flow/clock_edits.tcl
   delay_register_clocks $block $late_registers $balance_buffer late
+}
+if {[info exists clock_slew_target]} {
+  repair_clock_slew $block $root_nets $clock_slew_target $clock_slew_rounds
 }
 
 # Repair at the slow and fast corners, every mode's paths at once

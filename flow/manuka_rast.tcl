@@ -33,7 +33,8 @@ set tap_distance 25
 set pin_layer_vertical M5
 set pin_layer_horizontal {M4 M6}
 set pin_sides {
-  north {M5} {clk ctl_clk scan_clk rst_n ctl_rst_n gs_* px_* axil_*}
+  north {M5} {clk ctl_clk scan_clk rst_n ctl_rst_n gs_* px_* axil_*
+    scan_in\[[0-9]\] scan_out\[[0-9]\] scan_in\[1[0-9]\] scan_out\[1[0-9]\]}
   west {M4 M6} {ftw_*}
   east {M4 M6} {fte_*}
   south {M5} {test_mode scan_en scan_in* scan_out* mbist_*}
@@ -65,7 +66,10 @@ set feed_stages {
   east fte_data {fte_data[%d]_reg u_feed.u_east.skid_data[%d]_reg}
 }
 
-# Scan
+# Scan. The top's own chains have their pins on the north edge above
+# their ends in the strip; the partitions' chains keep theirs on the south
+# edge under each partition.
+set scan_port_edge north
 set scan_chain_count 20
 set partition_chain_count 16
 set scan_chain_limit 400
@@ -123,13 +127,16 @@ set balance_spread 40
 # The target is the latest group of at least this many registers, or the
 # blocks' registers if later
 set balance_min_sinks 10
-# Delay buffers ahead of each group's driver, and a split group's own
-# driver a clock buffer at its sinks' centre. Off: in run F a group of
-# nine direct sinks spread over 300 um then ended at 625 ps, and hold
-# repair stopped at -124 ps on their scan hops; the sinks need clustering
-# first. Run E, with it off, had clock slew up to 232 ps at TT on leaf
-# nets that a BUFx4 of the delay chain drove.
-set balance_ahead 0
+# Delay buffers go ahead of each group's driver, so that the driver, not
+# a BUFx4 of the delay, drives the group's net (run E: 232 ps of clock
+# slew at TT on a leaf net). Sinks that share a net with other kinds are
+# clustered first (run F, without clusters: a group of nine sinks over
+# 160 um ended at 625 ps).
+set balance_ahead 1
+# Clock slew at SS on the placement estimate, with margin for the routed
+# wires, in rounds of sizing and splitting
+set clock_slew_target 40
+set clock_slew_rounds 8
 # The tile counter's increment follows px_tready, which arrives 470 ps
 # into the cycle, through the counter's carry logic (33 ps short at
 # global route): its registers are clocked one buffer late, within the

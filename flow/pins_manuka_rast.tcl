@@ -1,5 +1,6 @@
 # Top pins: streams and control north above the projection unit and the
-# dispatcher, feed-through west and east, test south
+# dispatcher, feed-through west and east, test south, the top's own scan
+# chains north
 
 set die [$block getDieArea]
 set width [microns [$die dx]]
@@ -45,24 +46,15 @@ foreach entry $partitions index {0 1 2 3} {
   }
   set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" [microns [$box xMin]] [microns [$box xMax]]]
 }
-# The top's own chains: the western half under the SRAMs with the test
-# controls, the eastern half under the spare column east of the last
-# partition. All under the SRAMs (run E), the chains of the strip's east
-# end ran 500 um from their scan_in pins, and their first scan input
-# reached 0.55 ns of slew.
-set west_names {}
-set east_names {}
+# The top's own chains on the north edge, for now anywhere along it: the
+# stitching puts each pin above its chain's end. The test controls under
+# the SRAMs.
+set top_scan_names {}
 for {set i 0} {$i < $scan_chain_count} {incr i} {
-  if {$i < $scan_chain_count / 2} {
-    lappend west_names "scan_in\[$i\]" "scan_out\[$i\]"
-  } else {
-    lappend east_names "scan_in\[$i\]" "scan_out\[$i\]"
-  }
+  lappend top_scan_names "scan_in\[$i\]" "scan_out\[$i\]"
 }
-set_io_pin_constraint -pin_names [concat $west_names [port_names {test_mode scan_en mbist_*}]] \
+set_io_pin_constraint -pin_names [port_names {test_mode scan_en mbist_*}] \
   -region [format "bottom:0-%.3f" [expr {$x0 + $sram_block}]]
-set last_partition [lindex $partitions end 1]
-set_io_pin_constraint -pin_names $east_names \
-  -region [format "bottom:%.3f-%.3f" [microns [[$last_partition getBBox] xMax]] $width]
+set_io_pin_constraint -pin_names $top_scan_names -region [format "top:%.3f-%.3f" $west_part $width]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -139,9 +139,9 @@ proc flop_point {inst} {
 # Chains by location. The flops are taken domain by domain (clock roots,
 # largest first), each domain sorted west to east, and the sequence is cut
 # into chains of equal length. A chain is thus a vertical strip of one
-# domain, and it runs north on the strip's west half and back south on its
-# east half, so that it starts and ends near the south edge where the scan
-# ports are. Where a chain passes from one domain to the next, a lockup
+# domain, and it runs away from the scan ports' edge on the strip's west
+# half and back on its east half, so that it starts and ends near that
+# edge. Where a chain passes from one domain to the next, a lockup
 # latch clocked by the first domain holds its last bit for half a cycle
 # against the skew between the two trees. Strips go to the port pairs in
 # the order of the ports along the edge.
@@ -187,7 +187,14 @@ proc stitch_scan_chains {chain_count chain_limit report} {
     lappend port_order [lindex $entry 0]
   }
 
-  # Chains: equal cuts of the sequence, each domain's part in a loop
+  # Chains: equal cuts of the sequence, each domain's part in a loop that
+  # leaves the ports' edge and comes back to it
+  set away -increasing
+  set toward -decreasing
+  if {[scan_port_edge] eq "north"} {
+    set away -decreasing
+    set toward -increasing
+  }
   set strips {}
   for {set k 0} {$k < $chain_count} {incr k} {
     set first [expr {$k * $total / $chain_count}]
@@ -199,9 +206,9 @@ proc stitch_scan_chains {chain_count chain_limit report} {
     set order {}
     dict for {root points} $parts {
       set half [expr {[llength $points] / 2}]
-      set north [lsort -integer -index 1 [lrange $points 0 [expr {$half - 1}]]]
-      set south [lsort -integer -decreasing -index 1 [lrange $points $half end]]
-      foreach point [concat $north $south] {
+      set out [lsort -integer $away -index 1 [lrange $points 0 [expr {$half - 1}]]]
+      set back [lsort -integer $toward -index 1 [lrange $points $half end]]
+      foreach point [concat $out $back] {
         lappend order [list [lindex $point 2] $root]
       }
     }
@@ -244,11 +251,73 @@ proc stitch_scan_chains {chain_count chain_limit report} {
     }
     release_output $out_bterm
     $out_bterm connect $net
+    if {[scan_port_edge] eq "north"} {
+      place_scan_pin $block $in_bterm [lindex [flop_point [lindex $order 0 0]] 0]
+      place_scan_pin $block $out_bterm [lindex [flop_point [lindex $order end 0]] 0]
+    }
     set roots [lsort -unique [lmap entry $order {lindex $entry 1}]]
     puts $file "chain $port length [llength $order] clocks {$roots} first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName]"
   }
   close $file
   puts "scan: $total flops in $chain_count chains of $longest at most over [dict size $domains] clock domains, $lockups lockup latches"
+}
+
+# The edge of a level's own scan ports. On the north edge (the top), each
+# chain's pins follow it to the point above its first and last flop, once
+# the chain is known. From the south edge, chains of the top's strip ran
+# up to 500 um to their pins (run E: 0.55 ns of slew at a first scan
+# input; run F: a scan input 88 ps short through nine wire buffers).
+proc scan_port_edge {} {
+  global scan_port_edge
+  if {[info exists scan_port_edge]} {
+    return $scan_port_edge
+  }
+  return south
+}
+
+# A scan pin on the north edge on the vertical pin layer's nearest free
+# track to x, clear of the pins already there
+proc place_scan_pin {block bterm x} {
+  global pin_layer_vertical clock_pin_pitch clock_pin_track clock_pin_size
+  set die [$block getDieArea]
+  set pitch [ord::microns_to_dbu $clock_pin_pitch]
+  set track [ord::microns_to_dbu $clock_pin_track]
+  set half_width [expr {[ord::microns_to_dbu [lindex $clock_pin_size 0]] / 2}]
+  set clearance [expr {2 * $pitch}]
+  set taken {}
+  foreach other [$block getBTerms] {
+    if {[$other getName] eq [$bterm getName]} {
+      continue
+    }
+    foreach bpin [$other getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == [$die yMax]} {
+          lappend taken [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set base [expr {round(double($x - $track) / $pitch) * $pitch + $track}]
+  for {set step 0} {$step < 2000} {incr step} {
+    set candidate [expr {$base + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+    if {$candidate - $half_width < [$die xMin] + $pitch || $candidate + $half_width > [$die xMax] - $pitch} {
+      continue
+    }
+    set free 1
+    foreach range $taken {
+      if {$candidate + $half_width + $clearance > [lindex $range 0] && $candidate - $half_width - $clearance < [lindex $range 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical \
+        -location [list [ord::dbu_to_microns $candidate] [ord::dbu_to_microns [$die yMax]]] \
+        -pin_size $clock_pin_size -force_to_die_boundary
+      return
+    }
+  }
+  error "scan: no free track on the north edge near x [ord::dbu_to_microns $x] for [$bterm getName]"
 }
 
 # A lockup latch after a chain's last flop of one domain: transparent
