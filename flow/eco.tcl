@@ -1,101 +1,132 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# incremental global and detailed routing of the nets that changed
+# Timing ECO on the routed database by threshold swaps only. The kit's
+# flavours of a cell share its outline and pins, so a swap keeps every
+# wire, and the routed database needs no new routing.
 source flow/load.tcl
 read_db $out/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 free_test_controls
-free_hold_buffers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $grt_adjustment
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# Extracted parasitics at both corners; nets that repair adds or changes
-# are estimated from placement
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_eco_before.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/5_eco_before.spef
-}
-puts "eco: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Each net's pins with their cells' places and masters, to find the nets
-# that repair touched
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
-      [[$inst getMaster] getName]]
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set before [$net getName] [net_pins $net]
-}
-
-# Repair, setup first and then hold, so that setup repair removes no hold
-# buffer; cells that repair did not touch stay where they are
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-# Setup repair on the extracted top crashed in incremental global routing
-# (signal 11), so the routes are made again after the edits instead.
-# Without global routes, rebuffering stops (RSZ-0074) and cloning crashed
-# (signal 11): setup is repaired by sizing, threshold and pin swaps only.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations \
-  -skip_buffering -skip_gate_cloning -verbose
-set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
-repair_timing -hold -hold_margin $eco_margin -verbose
-if {[info exists port_escape]} {
-  source flow/port_buffers.tcl
-  spread_port_buffers $block $port_escape
-}
-detailed_placement
-
-# Nets whose pins changed lose their wires and are routed again
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "eco: $changed nets changed"
-pin_access
-global_route -congestion_report_file $out/5_eco_congestion.rpt
-
-if {$changed} {
-  detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
-  check_antennas -report_file $out/5_eco_antennas.rpt
-}
-check_placement -verbose
-global_connect
-write_db $out/5_eco.odb
-
-# Slack on the new wires
+# Extracted parasitics at both corners, as the final stage reads them
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $out/5_eco.spef
 }
-puts [format "eco: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $setup_before [sta::worst_slack -max] \
-  $hold_before [sta::worst_slack -min]]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# A cell's master in another flavour, or "" where the kit has none
+proc flavour_master {cell flavour} {
+  global db
+  set name [[$cell getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> base current] || $current eq $flavour} {
+    return ""
+  }
+  set master [$db findMaster $base$flavour]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# The data path's cells of a path end, from the launching register on,
+# without the capturing register
+proc data_path_cells {path_end} {
+  set cells {}
+  set pins [[$path_end path] pins]
+  set end_inst [[$path_end pin] instance]
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set inst [$pin instance]
+    if {$inst ne $end_inst && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_register_clock]} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Worst slacks through a cell's output pins
+proc cell_slacks {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  return [list $setup $hold]
+}
+
+# Cells to swap from the worst paths of one check, by name: the paths are
+# read in full first, since a slack query or a swap leaves the timer's
+# paths behind (signal 11 and signal 6 when one was read after them)
+proc swap_candidates {delay margin guard} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count $::eco_paths -endpoint_path_count 1 \
+      -slack_max $margin] {
+    # A scan input is timed for setup in shift mode alone, at 10 ns
+    if {$delay eq "max" && [string match */SI [get_full_name [$path_end pin]]]} {
+      continue
+    }
+    foreach inst [data_path_cells $path_end] {
+      lappend names [get_full_name $inst]
+    }
+  }
+  set candidates {}
+  foreach name [lsort -unique $names] {
+    lassign [cell_slacks [get_cells $name]] setup hold
+    set other [expr {$delay eq "max" ? $hold : $setup}]
+    if {$other > $guard} {
+      lappend candidates $name
+    }
+  }
+  return $candidates
+}
+
+proc swap_to {name flavour} {
+  global block swapped
+  set cell [$block findInst $name]
+  if {$cell eq "NULL"} {
+    set cell [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  set master [flavour_master $cell $flavour]
+  if {$master eq ""} {
+    return 0
+  }
+  puts "eco: $name [[$cell getMaster] getName] to [$master getName]"
+  $cell swapMaster $master
+  incr swapped
+  return 1
+}
+
+# Rounds: setup misses take SLVT on their paths where hold keeps a guard,
+# hold misses take RVT, the slowest flavour, where setup keeps a guard
+set swapped 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set changes 0
+  sta::worst_slack -max
+  foreach name [swap_candidates max $eco_setup_margin $eco_hold_guard] {
+    incr changes [swap_to $name SL]
+  }
+  sta::worst_slack -min
+  foreach name [swap_candidates min $eco_hold_margin $eco_setup_guard] {
+    incr changes [swap_to $name R]
+  }
+  puts [format "eco: round %d, %d swaps, setup %.1f ps, hold %.1f ps" $round $changes \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {!$changes} {
+    break
+  }
+}
+
+write_db $out/5_eco.odb
+puts [format "eco: %d swaps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $swapped $setup_before \
+  [sta::worst_slack -max] $hold_before [sta::worst_slack -min]]
 source flow/report.tcl
 report_stage 5_eco ""

@@ -65,11 +65,12 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/4_cts.odb flow/grt.tcl flow/report.tcl flow/%.t
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 	$(call run_stage,$*,$(OPENROAD) flow/route.tcl,5_route)
 
-# Timing ECO of the top on its routed database (make eco-manuka_rast);
-# the final stage reads it where the level sets eco_stage
-$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/port_buffers.tcl flow/report.tcl \
+# Timing ECO of the top on its routed database, which its final stage
+# reads (eco_stage)
+$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/report.tcl \
 		flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
 	$(call run_stage,$(TOP),FLOW_CORNERS="ss ff" $(OPENROAD) flow/eco.tcl,5_eco)
+$(BUILD)/$(TOP)/6_final.odb: $(BUILD)/$(TOP)/5_eco.odb
 .PHONY: eco-$(TOP)
 eco-$(TOP): $(BUILD)/$(TOP)/5_eco.odb
 

@@ -161,10 +161,16 @@ set grt_repair_setup 1
 set grt_repair_hold 1
 set grt_layer_adjustments {}
 
-# Timing ECO on the routed database, before the fillers. Off: in its
-# trial on run A the detailed routing after the repair started again on
-# every net (834,503 violations half way through the first pass), so the
-# final stage reads the routed database.
-set eco_stage 0
-set eco_hold_margin 5
-set eco_setup_iterations 200
+# Timing ECO on the routed database, before the fillers: threshold swaps
+# only, which keep every wire. A first trial that inserted buffers (run A)
+# restarted detailed routing on every net, and on run E repair in a
+# session with the routed database crashed in the global router's
+# callbacks (signal 11) or found no global route for a net (RSZ-0074).
+set eco_stage 1
+set eco_rounds 6
+set eco_paths 400
+set eco_setup_margin 0
+set eco_hold_margin 2
+# Swaps keep this much of the other check's slack through the cell
+set eco_hold_guard 10
+set eco_setup_guard 30
