@@ -1,0 +1,144 @@
+#!/usr/bin/env bash
+# Equivalence proofs of mutant survivors, see README.rst
+set -euo pipefail
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+here="$root/tests/formal"
+out="${TMPDIR:-/tmp}/manuka-formal"
+bad=0
+names=()
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --bad) bad=1 ;;
+    --out) out="$2"; shift ;;
+    *) names+=("$1") ;;
+  esac
+  shift
+done
+
+if [ ${#names[@]} -eq 0 ]; then
+  for dir in "$here"/*/; do
+    [ -f "$dir/settings" ] && names+=("$(basename "$dir")")
+  done
+fi
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  proof="$here/$name"
+  work="$out/$name"
+  [ $bad -eq 1 ] && work="$out/$name.bad"
+  rm -rf "$work"
+  mkdir -p "$work/mutant"
+
+  TOP=""
+  SOURCES=()
+  LIBRARIES=()
+  CUT=()
+  LOOSE=()
+  SEPARATE=()
+  FUNCTIONS=()
+  PARAMETERS=()
+  DEPTH=2
+  BAD_DEPTH=""
+  ENGINE="smtbmc yices"
+  source "$proof/settings"
+  mode=prove
+  if [ $bad -eq 1 ] && [ -n "$BAD_DEPTH" ]; then
+    mode=bmc
+    DEPTH=$BAD_DEPTH
+  fi
+
+  # Original sources, flat
+  for path in "${SOURCES[@]}" "${LIBRARIES[@]}"; do
+    cp "$root/$path" "$work/"
+  done
+
+  # Mutated copy, with its module renamed by the patch
+  target="$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$proof/mutant.patch" | head -n 1)"
+  mkdir -p "$work/mutant/$(dirname "$target")"
+  cp "$root/$target" "$work/mutant/$target"
+  patch -s -p1 -d "$work/mutant" < "$proof/mutant.patch"
+  if [ $bad -eq 1 ]; then
+    patch -s -p1 -d "$work/mutant" < "$proof/bad.patch"
+  fi
+  mutant="$(basename "$target" .sv)_mutant.sv"
+  cp "$work/mutant/$target" "$work/$mutant"
+
+  # Both copies flattened, the listed submodules cut out, registers exposed
+  {
+    for path in "${LIBRARIES[@]}"; do
+      echo "read_verilog -sv -lib $(basename "$path")"
+    done
+    echo -n "read_slang --top $TOP --top ${TOP}_mutant --ignore-assertions --keep-hierarchy"
+    for setting in "${PARAMETERS[@]}"; do
+      echo -n " -G $setting"
+    done
+    for path in "${SOURCES[@]}"; do
+      echo -n " $(basename "$path")"
+    done
+    echo " $mutant"
+    echo "setattr -mod -unset top"
+    for module in "${CUT[@]}"; do
+      echo "blackbox $module"
+    done
+    echo "proc"
+    echo "chformal -remove"
+    echo "opt_clean"
+    echo "flatten"
+    echo "memory -nomap"
+    echo "memory_map"
+    echo "opt_clean"
+    for module in "${CUT[@]}"; do
+      echo "expose -evert -sep _ $TOP/t:$module ${TOP}_mutant/t:$module"
+    done
+    echo "expose -dff -sep _ $TOP ${TOP}_mutant"
+    echo "write_rtlil prepared.il"
+    echo "write_json prepared.json"
+  } > "$work/prepare.ys"
+
+  cat > "$work/proof.sby" <<SBY
+[options]
+mode $mode
+depth $DEPTH
+
+[engines]
+$ENGINE
+
+[script]
+read_rtlil prepared.il
+read -formal miter.sv
+prep -top miter
+flatten
+memory_map
+techmap
+opt -fast
+setundef -zero -init
+setundef -zero
+
+[files]
+prepared.il
+miter.sv
+SBY
+
+  start=$SECONDS
+  status="no status"
+  if (cd "$work" && yosys -q -l prepare.log prepare.ys > /dev/null 2>&1) &&
+     python3 "$here/miter.py" "$work/prepared.json" "$TOP" "${TOP}_mutant" "$proof/check.sv" --loose "${LOOSE[@]}" --separate "${SEPARATE[@]}" --function "${FUNCTIONS[@]}" > "$work/miter.sv"; then
+    (cd "$work" && sby -f proof.sby > sby.log 2>&1) || true
+    status="$(cat "$work/proof/status" 2>/dev/null || echo 'no status')"
+  else
+    status="preparation failed"
+  fi
+
+  if [[ "$status" == PASS* ]]; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($status, $((SECONDS - start)) s, log $work/sby.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "formal proofs: $passed passed, $failed failed"
+[ $failed -eq 0 ]
