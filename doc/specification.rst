@@ -201,13 +201,27 @@ gates' trees and the splat-table SRAMs branch off at the root buffer, and
 each group is delayed by buffers at its root until its mean arrival is that
 of the partitions' registers, which is the trunk's delay plus the
 partition's own latency. ``ctl_clk`` has its own tree from its own buffer,
-balanced to the same arrival.
+balanced to the same arrival. The delay buffers stand ahead of each group's
+driver, so that the group's own buffer drives its net, and registers that
+share a net with other kinds of sink are first gathered into clusters of at
+most 40 um, each behind a buffer at its centre.
+
+Wires on M4 and M5 are resistive enough that an 80 um clock wire alone
+gives about 100 ps of slew at SS. Before the arrivals are balanced, every
+clock net whose slowest pin is over 40 ps at SS on the placement estimate
+gets a stronger driver, up to BUFx16f, and then has its loads split in two
+halves, each behind a buffer of its own placed at most 50 um from the
+driver. Every load of a net thus keeps the same number of stages. The 40 ps
+leaves room under the 60 ps limit for routed wires, which read up to 43%
+more slew than the estimate.
 
 Port budgets count from the mean clock arrival at the port registers and the
 minimum input delay is 0, so with 5% derates early and late every input
 register needs about 0.1 x L + 8 ps of hold delay at a latency L. The first
 routed top had 1,050 ps of latency and needed 113 ps at every input; the
-target is about 450 ps at SS.
+target is about 450 ps at SS. The slew repair adds about one stage to most
+branches, and the registers of run G are clocked 482 to 535 ps after the
+root at SS (the tile counter, one buffer later on purpose, up to 568 ps).
 
 Resets
 ~~~~~~

@@ -1,6 +1,10 @@
 # Timing ECO on the routed database by threshold swaps only. The kit's
 # flavours of a cell share its outline and pins, so a swap keeps every
-# wire, and the routed database needs no new routing.
+# wire, and the routed database needs no new routing. This session finds
+# the swaps on extracted parasitics and lists them; flow/eco_apply.tcl
+# makes them on the routed database in a session of its own, since the
+# extraction drops the router's patches from the database that it reads
+# (run G: five M2 patches missing from the GDS, which failed LVS).
 source flow/load.tcl
 read_db $out/5_route.odb
 set ::clock_tree_built 1
@@ -100,10 +104,13 @@ proc swap_to {name flavour} {
     return 0
   }
   puts "eco: $name [[$cell getMaster] getName] to [$master getName]"
+  puts $::swap_file [list [$cell getName] [$master getName]]
   $cell swapMaster $master
   incr swapped
   return 1
 }
+
+set swap_file [open $out/5_eco_swaps.txt w]
 
 # Rounds: setup misses take SLVT on their paths where hold keeps a guard,
 # hold misses take RVT, the slowest flavour, where setup keeps a guard
@@ -125,7 +132,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
-write_db $out/5_eco.odb
+close $swap_file
 puts [format "eco: %d swaps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $swapped $setup_before \
   [sta::worst_slack -max] $hold_before [sta::worst_slack -min]]
 source flow/report.tcl

@@ -67,9 +67,10 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 
 # Timing ECO of the top on its routed database, which its final stage
 # reads (eco_stage)
-$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/report.tcl \
+$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/report.tcl \
 		flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
 	$(call run_stage,$(TOP),FLOW_CORNERS="ss ff" $(OPENROAD) flow/eco.tcl,5_eco)
+	$(call run_stage,$(TOP),$(OPENROAD) flow/eco_apply.tcl,5_eco_apply)
 $(BUILD)/$(TOP)/6_final.odb: $(BUILD)/$(TOP)/5_eco.odb
 .PHONY: eco-$(TOP)
 eco-$(TOP): $(BUILD)/$(TOP)/5_eco.odb

@@ -34,7 +34,7 @@ set pin_layer_vertical M5
 set pin_layer_horizontal {M4 M6}
 set pin_sides {
   north {M5} {clk ctl_clk scan_clk rst_n ctl_rst_n gs_* px_* axil_*
-    scan_in\[[0-9]\] scan_out\[[0-9]\] scan_in\[1[0-9]\] scan_out\[1[0-9]\]}
+    scan_in?[0-9]? scan_out?[0-9]? scan_in?1[0-9]? scan_out?1[0-9]?}
   west {M4 M6} {ftw_*}
   east {M4 M6} {fte_*}
   south {M5} {test_mode scan_en scan_in* scan_out* mbist_*}
