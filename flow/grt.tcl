@@ -30,6 +30,11 @@ estimate_parasitics -global_routing
 if {![info exists grt_repair_setup] || $grt_repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
+# Slew and capacitance again after setup repair, which checks neither, with
+# a margin for the extracted wires where a level sets one
+if {[info exists grt_slew_margin]} {
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+}
 # A level may leave hold to the routed database where repair here does not
 # finish in the run's time
 if {![info exists grt_repair_hold] || $grt_repair_hold} {

@@ -98,8 +98,12 @@ set ir_partition_power 38.75e-3
 set ir_sram_power 4.6e-3
 set ir_estimate_limit 1.9
 
-# Placement
+# Placement. Fanout is limited in placement's repair, on the estimate:
+# run G's feed-through ready missed setup by 6 ps through a BUFx10 with
+# 108 loads, and the same limit in the global-route stage's repair had
+# not finished its first pass after 45 minutes (run H, stopped).
 set place_density 0.60
+set max_fanout 64
 set setup_margin 0
 
 # Clock tree. Leaf clusters stay small, so that the clock pins' slew stays
@@ -160,6 +164,11 @@ set grt_adjustment 0.25
 set grt_repair_setup 1
 set grt_repair_hold 1
 set grt_layer_adjustments {}
+# Run G's sign-off read up to 0.68 ns of slew at SS on 142 pins that the
+# global-route estimate had within 0.32 ns: a BUFx3 left driving 282 um
+# after setup repair, and a BUFx6f driving 177 loads. Slew is repaired
+# again after setup repair, with a margin.
+set grt_slew_margin 20
 
 # Timing ECO on the routed database, before the fillers: threshold swaps
 # only, which keep every wire. A first trial that inserted buffers (run A)

@@ -10,6 +10,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Slew, capacitance and fanout, then setup
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 detailed_placement
