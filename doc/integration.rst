@@ -22,36 +22,32 @@ Pins
 
 Every signal pin is on the block's edge. The abstract (below, under Views)
 gives each pin's shape, and the table gives the edges and layers. The x
-and y spans are those of run A.
+and y spans are those of run G.
 
 ======  ======  ============================================  ===================
-Edge    Layer   Pins                                          Span (run A)
+Edge    Layer   Pins                                          Span (run G)
 ======  ======  ============================================  ===================
-north   M5      ``gs_*`` (265), ``px_*`` (79),                x 116.6 to 159.4 um
-                ``axil_*`` (98), ``clk``, ``ctl_clk``,
-                ``rst_n``, ``ctl_rst_n``
-west    M4, M6  ``ftw_data`` (512), ``ftw_valid``,            y 192.8 to 225.0 um
+north   M5      ``gs_*`` (265), ``px_*`` (79),                x 116.7 to 159.4 um
+                ``axil_*`` (98), ``rst_n``, ``ctl_rst_n``
+north   M5      ``clk``, ``scan_clk``, ``ctl_clk``            x 264.8 to 269.1 um
+north   M5      ``scan_in[19:0]``, ``scan_out[19:0]``         x 14.2 to 499.3 um
+west    M4, M6  ``ftw_data`` (512), ``ftw_valid``,            y 201.3 to 256.4 um
                 ``ftw_ready``
-east    M4, M6  ``fte_data`` (512), ``fte_valid``,            y 192.8 to 222.8 um
+east    M4, M6  ``fte_data`` (512), ``fte_valid``,            y 201.3 to 256.4 um
                 ``fte_ready``
-south   M5      ``scan_in`` (84), ``scan_out`` (84),          x 0.8 to 464.8 um
-                ``scan_clk``, ``scan_en``,
-                ``test_mode``, ``mbist_en``,
+south   M5      ``scan_in[83:20]``, ``scan_out[83:20]``       x 65.1 to 464.8 um
+south   M5      ``scan_en``, ``test_mode``, ``mbist_en``,     x 55.7 to 56.1 um
                 ``mbist_done``, ``mbist_fail``
 ======  ======  ============================================  ===================
+
+The scan pins of the top's own 20 chains stand above each chain's first
+and last flop in the north strip, so their order along the edge follows
+the chains, not the port index. The partitions' chains keep their pins on
+the south edge under each partition.
 
 Supplies enter from the bumps on M9 only: the abstract gives VDD and VSS as
 the M9 straps, and every layer from M1 to M9 is an obstruction over the
 whole block.
-
-Two changes come with the new implementation. The ``clk``, ``scan_clk``
-and ``ctl_clk`` pins stand side by side on the north edge above the middle
-of the four partitions, ``scan_clk`` between the two clocks it replaces in
-test mode, so run A's clock pin positions (``clk`` and ``ctl_clk`` at x
-148.4 and 151.7 um, ``scan_clk`` on the south edge) are superseded. The
-feed-through pins are spread over the height of the north strip with each
-``fte_`` bit at the height of its ``ftw_`` twin (run C placed them from
-201.3 to 256.5 um), so their spans come with the new run's abstract.
 
 Clocking
 --------
@@ -295,20 +291,20 @@ The chain count and the BIST length follow from the RTL and stand.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 368 to 464
-     - 277 to 367
-     - 226 to 313
-     - run E timing models (run A: 760 to 1,002 at SS)
+     - 422 to 529
+     - 320 to 393
+     - 261 to 325
+     - run G timing models (run E: 368 to 464 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 396 to 421
-     - 293 to 314
-     - 233 to 252
-     - run E timing models (run A: 868 to 899 at SS)
+     - 448 to 466
+     - 334 to 349
+     - 268 to 279
+     - run G timing models (run E: 396 to 421 at SS)
    * - ``scan_clk`` insertion delay in shift, earliest to latest (ps)
-     - 907 to 1,294
-     - 661 to 963
-     - 530 to 777
-     - run A shift models, top registers only, superseded
+     - 441 to 550
+     - 334 to 408
+     - 272 to 336
+     - run G shift models, top registers only
    * - mean arrival of the ``clk`` port registers (ps)
      - 420.3
      - 319.6

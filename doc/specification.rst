@@ -220,7 +220,7 @@ minimum input delay is 0, so with 5% derates early and late every input
 register needs about 0.1 x L + 8 ps of hold delay at a latency L. The first
 routed top had 1,050 ps of latency and needed 113 ps at every input; the
 target is about 450 ps at SS. The slew repair adds about one stage to most
-branches, and the registers of run G are clocked 482 to 535 ps after the
+branches, and the registers of run G are clocked 482 to 543 ps after the
 root at SS (the tile counter, one buffer later on purpose, up to 568 ps).
 
 Resets

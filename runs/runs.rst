@@ -187,3 +187,36 @@ routing, so they are not measured yet.
      - 39,741 synthesized
      - 85,475 with partitions and SRAMs
      - 66%
+   * - :doc:`top_clock_slew`, run F
+     - manuka_rast
+     - detailed routing (stopped with the session)
+     - -87.8 (flow, global route, a scan input)
+     - --
+     - +14.7 (flow, global route)
+     - 0
+     - --
+     - 39,268 synthesized
+     - --
+     - 66%
+   * - :doc:`top_clock_slew`, run G
+     - manuka_rast
+     - GDS, full sign-off (open)
+     - -5.9
+     - -5.9
+     - +1.2
+     - 0
+     - 0
+     - 39,268 synthesized
+     - 85,509 with partitions and SRAMs
+     - 66%
+   * - :doc:`top_clock_slew`, run H
+     - manuka_rast
+     - global routing repair (stopped)
+     - -140.1 (flow, before repair)
+     - --
+     - +0.8 (flow)
+     - 0
+     - --
+     - 39,268 synthesized
+     - --
+     - 66%

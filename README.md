@@ -26,28 +26,32 @@ tile counter's and the tiles-in-flight count's next values as nets so that
   RTL changes, which its bench reads: SIGNOFF PASS, 28 checks, the same
   figures.
 - The top `manuka_rast` is rebuilt on that partition with a designed clock
-  distribution (run E, record `runs/top_clock_trunk.rst`, flow of commit
-  469c010 with the settings named there, picture below): each test clock
-  mux fixed at its pin with its own buffer, a BUFx16f trunk to the
-  partitions' clock pins (174 ps), every register at 432 to 500 ps at SS
-  (run A: about 1,050 ps), the feed-through spread over bands at its pins,
-  a denser M8 and M9 mesh, and synthesis that keeps every RTL register. It
-  routed with 0 violations in 61 minutes. Its full sign-off
-  (`--record`, on commit bc1c7fb's checkout) passed 23 checks, among them
-  the RTL comparison, IR (1.30% against 2.1%), DRC, LVS, power, mutants and
-  coverage; rtl, ir and record failed only on pending rows that the run
-  made obsolete, and levels on the partition's RTL record. After those
-  rows went and the partition's sign-off was made again, the second full
-  run on the same databases (checkout of 6d35f9c) gave **SIGNOFF OPEN**:
-  26 checks passed, and slack (-25.8 ps setup, -7.9 ps hold), clock slew
-  (232 ps at TT on 9 pins) and port skew (50.4 ps at FF), and scan-input
-  slew (0.55 ns) stay open in `signoff/pending`.
-- Each of run E's misses has its cause found and a fix committed after it
-  (listed in the record); they wait for the next build of the top.
-- The flow's timing ECO stage (`make eco-manuka_rast`) is not in the
-  default flow: on run A its detailed routing started again on every net.
+  distribution: each test clock mux fixed at its pin with its own buffer,
+  a BUFx16f trunk to the partitions' clock pins, balancing against the
+  partitions' internal latency, the feed-through spread over bands at its
+  pins, a denser M8 and M9 mesh, and synthesis that keeps every RTL
+  register (runs D and E, `runs/top_clock_trunk.rst`). Run G (record
+  `runs/top_clock_slew.rst`, flow of commits ee2c1bd to fe1a49a, picture
+  below) adds a clock slew repair in the tree stage, the top's own scan
+  pins on the north edge above their chains, and a timing ECO by threshold
+  swaps on the routed database (196 swaps, no wire changed). It routed
+  with 0 violations in 68 minutes.
+- Run G's full sign-off (`--record`, checkout of fe1a49a): SIGNOFF FAIL,
+  26 passed, where the only failure is the clocks check, which passed
+  (slew and port skew) and found its pending row obsolete; the row is
+  removed since. Every hold check passes in every mode, and LVS, DRC, IR,
+  power, bench, mutants and coverage pass. Open: setup at SS misses by 5.85 ps on one endpoint
+  (`fte_ready` into `fte_data[511]_reg`, through a BUFx10 with 108 loads),
+  and electrical has 142 pins over the 0.32 ns slew limit at SS (worst
+  0.68 ns, a BUFx3 left driving 282 um by the global-route stage's setup
+  repair). The fixes (a fanout limit in placement, slew repair with margin
+  after setup repair) are committed (f122029) and wait for the next build.
+- Own checks on run G: clock slew on every tree pin 65.5 ps at SS on one
+  pin (run E: 255.8 ps, 267 pins), scan shift, MBIST, the four-state run
+  and the views check pass; flat timing passes hold in every mode and
+  misses setup by 26.6 ps at SS on the `fte_ready` paths.
 
-![top run E after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_e_route.png)
+![top run G after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_g_route.png)
 
 The table names the run behind each figure.
 
@@ -55,59 +59,56 @@ The table names the run behind each figure.
 
 Partition figures come from the partition's third pass (flow of commit
 25af9e2, `runs/partition_third_pass.rst`, sign-off in this checkout at
-03896e2, row in `runs/signoff.csv`). Top figures come from run E
-(`runs/top_clock_trunk.rst`, row in `runs/signoff.csv`), its sign-off at
-bc1c7fb and its own checks on the same databases; run A's figure follows
-where it helps to compare.
+03896e2, row in `runs/signoff.csv`). Top figures come from run G
+(`runs/top_clock_slew.rst`, row in `runs/signoff.csv`), its sign-off on
+the checkout of fe1a49a and its own checks on the same databases; earlier
+runs' figures follow where they help to compare.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
-| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items), run E | full runs |
+| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items), run G | full runs |
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 96.7% / 95.0% (run A 93.3% / 90.0%) | full runs |
-| coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.8% / 99.4% | full runs; `signoff --only coverage` in CI |
-| no unknown control output after reset | none | -- | none (pass, with run E's checks) | `tests/xcheck/run.sh` |
-| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,741 of its own (run E); 38,862 in run A, whose synthesis merged equal flops | `make synth` |
+| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 96.7% / 95.0% (run G; six of the last eight survivors have equivalence proofs, `tests/formal`) | full runs |
+| coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.8% / 99.4% (run G) | full runs; `signoff --only coverage` in CI |
+| no unknown control output after reset | none | -- | none (pass, run G) | `tests/xcheck/run.sh` |
+| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own (run G); 38,862 in run A, whose synthesis merged equal flops | `make synth` |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
-| utilization | 54% (partition) | 54.8% | 66% with the partitions (run E) | full runs |
-| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func -25.8 / -1.9 ps at SS, -5.2 ps hold at FF; shift hold -7.9 ps at FF (run A: -208.8 / -54.7, shift -302.2) | full runs |
-| flat timing across the hierarchy | 0 | -- | func setup -35.7 ps (SS), hold -5.2 ps (FF); shift hold -5.2 ps (run A: -242.1, -47.9, -302) | `checks/flat_timing.tcl` |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 440.2 ps, 125.7 ps, port skew 50.4 ps at FF (fails; run A 1,047.5 ps and 106.4 ps) | full runs |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | sign-off: 232.0 ps at TT on 9 of 7,220 pins (fails); own check: 255.8 ps at SS, 267 of 8,800 pins over, the same in every mode, worst at leaf nets that a delay buffer drives (fails; run A 1,190.5 ps in `shift`) | full runs; `checks/clock_slew.py` |
-| scan shift through every chain, final netlist | pass | pass (16 chains) | pass (20 chains with the partitions' 64, run E) | `checks/scan_shift.py` |
-| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (run E: `mbist_done` after 5,126 cycles, 5,120 enables on each SRAM); the bench's BIST run also flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
+| utilization | 54% (partition) | 54.8% | 65.5% with the partitions (run G) | full runs |
+| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func and mbist setup -5.85 ps at SS on one endpoint (fails); hold +1.2 ps worst (shift, FF), every mode passes (run G; run E -25.8 / -5.2, shift -7.9) | full runs |
+| flat timing across the hierarchy | 0 | -- | func and mbist setup -26.6 ps at SS on the `fte_ready` paths (fails); hold +2.3 ps at FF and shift pass (run G; run E -35.7 / -5.2) | `checks/flat_timing.tcl` |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 490.1 ps, 106.4 ps, port skew 45.0 ps (pass; run E 440.2 ps and 50.4 ps at FF, run A 1,047.5 ps) | full runs |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | sign-off: 50.8 ps at TT (pass; run E 232.0 ps); own check: 65.5 ps at SS on one of the tree pins, the same in every mode (fails; run E 255.8 ps on 267 pins) | full runs; `checks/clock_slew.py` |
+| scan shift through every chain, final netlist | pass | pass (16 chains) | pass (20 chains with the partitions' 64, run G) | `checks/scan_shift.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (run G: 5,120 enables on each SRAM); the bench's BIST run also flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
 | SLVT share | at most 32% | 0.0% | 0.0% | `checks/targets.py` |
-| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass (run E) | `checks/targets.py` |
-| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | full runs |
-| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass (run E) | full runs |
-| power | -- | 38.75 mW on the workload | 185.91 mW on the workload (macros 173.42 mW, estimates) | full runs |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 26 passed; open slack, clocks, electrical, each with its row in `signoff/pending` (run E, second run at 6d35f9c) | full runs |
+| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass (run G) | `checks/targets.py` |
+| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run G; run A 2.81%) | full runs |
+| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass (run G) | full runs |
+| power | -- | 38.75 mW on the workload | 186.89 mW on the workload (macros 173.42 mW, estimates), run G | full runs |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF FAIL** in run G's `--record` run only because the clocks check passed under a pending row that it had made obsolete (row removed since); 26 passed, open slack and electrical, each with its row in `signoff/pending` | full runs |
 | idle and one-partition power ratios | 15% and 40% | -- | 7.4% and 30.9% of 69.38 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run E) | `checks/power.py` |
-| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run E) | `make check-views` |
+| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
 ## Open items
 
-- Top sign-off (run E): setup -25.8 ps on 5 endpoints at SS, hold -5.2 ps
-  at FF on scan hops and -7.9 ps in `shift`, clock slew up to 232 ps at TT
-  on leaf nets driven by the last delay buffer of a balancing chain, port
-  skew 50.4 ps at FF on the east feed-through, 0.55 ns of slew on the
-  first scan input of chains that began 500 um from their ports, and
-  levels (the partition's sign-off predates the dispatcher's RTL change).
-  Causes and the commits that address them are in
-  `runs/top_clock_trunk.rst`; the next build of the top shows them.
-- Balancing with the delay ahead of each group's driver (`balance_ahead`)
-  cures the leaf slew but, in run F, left a split group of spread sinks at
-  625 ps; it is off until such sinks are clustered first.
-- Timing ECO: flow/eco.tcl repairs and routes again, but on run A its
-  detailed routing started over on every net; it needs routing that keeps
-  the unchanged nets' wires before it can join the flow.
-- Mutants: eight survivors (one at the top, seven in the partition) with
-  neither a test that catches them nor a recorded proof of equivalence
-  (`runs/mutant_survivors.rst`).
+- Top sign-off (run G): setup at SS misses by 5.85 ps on `fte_ready` into
+  `fte_data[511]_reg` through a BUFx10 with 108 loads, and 142 pins are
+  over the 0.32 ns slew limit at SS (worst 0.68 ns, a BUFx3 that setup
+  repair at global route left driving 282 um). A fanout limit in
+  placement and slew repair with margin after setup repair are committed
+  (f122029) and not yet shown by a build. The same limit in the
+  global-route stage (run H) had not finished its first pass after
+  45 minutes and was stopped.
+- Own clock slew check: one tree pin at 65.5 ps at SS
+  (`clkbuf_leaf_78_core_clock/A`); flat timing misses setup by 26.6 ps at
+  SS on the `fte_ready` paths.
+- Mutants: two survivors have neither a test nor a proof (the top's 14 and
+  the partition's 103); two of the six proofs rest on the sorter's
+  contract, read from the RTL and not proved (`runs/mutant_survivors.rst`).
 - The full `make signoff` from a clean checkout, with the top built on the
   partition of the same run, has not been run; the figures here come from
   stage-by-stage runs in separate build folders.
-- The partition's latency (271 ps of the top's 440 ps) was not reduced.
+- The partition's latency (271 ps of the top's 490 ps) was not reduced.
 
 ## Layout of the repository
 
