@@ -306,30 +306,30 @@ The chain count and the BIST length follow from the RTL and stand.
      - 272 to 336
      - run G shift models, top registers only
    * - mean arrival of the ``clk`` port registers (ps)
-     - 420.3
-     - 319.6
-     - 260.6
-     - run E sign-off (run A: 885.6, 675.7, 556.5)
+     - 470.5
+     - 353.3
+     - 285.3
+     - run G sign-off (run E: 420.3, 319.6, 260.6)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 413.6
-     - 307.1
-     - 245.1
-     - run E sign-off (run A: 890.5, 656.9, 518.3)
-   * - port skew of ``clk``, limit 46.9 ps (ps)
+     - 461.1
+     - 344.3
+     - 275.5
+     - run G sign-off (run E: 413.6, 307.1, 245.1)
+   * - port skew, worst corner, limit 46.9 ps (ps)
      - --
      - --
-     - 50.4
-     - run E sign-off, fails at FF (run A: 106.4 at SS)
+     - 45.0
+     - run G sign-off, passes (run E: 50.4 at FF)
    * - worst setup slack in func (ps)
-     - -25.8
-     - +42.0
-     - +80.6
-     - run E sign-off, fails at SS (run A: -208.8 at SS)
+     - -5.9
+     - +108.9
+     - +165.2
+     - run G sign-off, fails at SS on one endpoint (run E: -25.8)
    * - worst hold slack in func / in shift (ps)
-     - -1.9 / -1.9
-     - -0.2 / -0.2
-     - -5.2 / -7.9
-     - run E sign-off, fails (run A: down to -54.7 / -302.2)
+     - +15.3 / +15.3
+     - +10.8 / +10.8
+     - +2.3 / +1.2
+     - run G sign-off, passes (run E: down to -5.2 / -7.9)
    * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
      - 328.0
      - 380.6
@@ -352,34 +352,34 @@ The chain count and the BIST length follow from the RTL and stand.
      - run A timing models, without derates, superseded
    * - power at full load, all cells and SRAMs (mW)
      - --
-     - 185.91
+     - 186.89
      - --
-     - run E sign-off, estimate (SRAM power)
+     - run G sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
-     - 68.15 / 20.28 / 4.88
+     - 70.35 / 22.39 / 5.88
      - --
-     - run A power check, superseded
+     - run G power check
    * - one partition and idle against full load, limits 40% and 15%
      - --
-     - 29.8% / 7.2%
+     - 31.8% / 8.4%
      - --
-     - run A power check, superseded
+     - run G power check, passes
    * - SRAM power at full load / one partition / idle (mW)
      - --
      - 84.0 / 32.3 / 3.6
      - --
-     - run A power check, estimate, superseded
+     - run G power check, estimate
    * - feed-through, no traffic / full traffic (mW)
      - --
-     - 3.24 / 17.40
+     - 4.08 / 13.59
      - --
-     - run A power check, superseded
+     - run G power check
    * - static IR drop, limit 2.1% (top share)
      - --
      - 1.30%
      - --
-     - run E sign-off, estimate (SRAM power)
+     - run G sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%

@@ -86,7 +86,7 @@ runs' figures follow where they help to compare.
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass (run G) | full runs |
 | power | -- | 38.75 mW on the workload | 186.89 mW on the workload (macros 173.42 mW, estimates), run G | full runs |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF FAIL** in run G's `--record` run only because the clocks check passed under a pending row that it had made obsolete (row removed since); 26 passed, open slack and electrical, each with its row in `signoff/pending` | full runs |
-| idle and one-partition power ratios | 15% and 40% | -- | 7.4% and 30.9% of 69.38 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run E) | `checks/power.py` |
+| idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.35 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run G) | `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
 ## Open items
