@@ -79,9 +79,6 @@ the stage then stopped, because the input-path spreading called a
 procedure of the tree stage. Run D was not routed.
 
 Run E's global routing ended with no overflow after 7 extra iterations
-(13.5% of the tracks), before repair at -49.2 ps setup and -12.1 ps hold.
-
-Run E's global routing ended with no overflow after 7 extra iterations
 (13.5% of the tracks), before repair at -49.2 ps setup and -12.1 ps hold;
 repair added 620 hold buffers. Detailed routing ended with 0 violations
 and 0 antenna violations after 61 minutes on 8 threads (14,425 violations
