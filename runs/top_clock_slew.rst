@@ -118,7 +118,10 @@ The second full sign-off (``--record``, checkout of fe1a49a, 71 minutes
 on 9 jobs) passed 26 checks, LVS, DRC (0 markers), IR (1.30%) and the
 bench among them, with the same setup miss and slew misses. Its verdict
 was SIGNOFF FAIL only because the clocks check, which passed, found its
-pending row obsolete; the row is removed since.
+pending row obsolete; the row is removed since. The clocks check run
+again alone on the same databases with the committed rows
+(``signoff run signoff/manuka_rast.toml --only clocks``) gave
+``PASS  clocks  21 of 21 items passed``.
 
 .. code-block:: text
 

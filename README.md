@@ -39,7 +39,8 @@ tile counter's and the tiles-in-flight count's next values as nets so that
 - Run G's full sign-off (`--record`, checkout of fe1a49a): SIGNOFF FAIL,
   26 passed, where the only failure is the clocks check, which passed
   (slew and port skew) and found its pending row obsolete; the row is
-  removed since. Every hold check passes in every mode, and LVS, DRC, IR,
+  removed since, and the clocks check run again alone on the same
+  databases passed 21 of 21 items. Every hold check passes in every mode, and LVS, DRC, IR,
   power, bench, mutants and coverage pass. Open: setup at SS misses by 5.85 ps on one endpoint
   (`fte_ready` into `fte_data[511]_reg`, through a BUFx10 with 108 loads),
   and electrical has 142 pins over the 0.32 ns slew limit at SS (worst
