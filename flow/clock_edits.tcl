@@ -74,11 +74,22 @@ proc clock_tree_nets {block names} {
 # A half's buffer stands at the half's centre, or at most a reach from the
 # driver on the way there: the tree builder left level buffers 80 um from
 # their leaves, and buffers at the leaves' centre then saw 104 ps.
+#
+# Where a level sets clock_slew_length, a net with a load farther than that
+# from its driver's pin (in um, x plus y) counts as over the target too:
+# run G's estimate read under 40 ps on a 72 um net from a BUFx16f to one
+# leaf buffer, which routed with 2.2 kohm through 30 segments and read
+# 65.5 ps at SS.
 proc clock_slew_nets {block root_names target} {
+  global clock_slew_length
   # A pin's slew is read as the last timing update left it, so the
   # update is forced first
   estimate_parasitics -placement
   sta::worst_slack -max
+  set length_limit -1
+  if {[info exists clock_slew_length]} {
+    set length_limit [ord::microns_to_dbu $clock_slew_length]
+  }
   set slow {}
   set worst 0.0
   foreach net [clock_tree_nets $block $root_names] {
@@ -86,16 +97,24 @@ proc clock_slew_nets {block root_names target} {
     if {$driver eq ""} {
       continue
     }
+    lassign [center [$driver getBBox]] x0 y0
     set loads {}
     set slew 0.0
+    set far 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         lappend loads $iterm
         set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+        lassign [center [$iterm getBBox]] x y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
       }
     }
     set worst [expr {max($worst, $slew)}]
-    if {$slew > $target && [llength $loads]} {
+    set too_long [expr {$length_limit >= 0 && $far > $length_limit}]
+    if {($slew > $target || $too_long) && [llength $loads]} {
+      if {$too_long} {
+        puts [format "clock_slew: %s has a load %.1f um from its driver" [$net getName] [ord::dbu_to_microns $far]]
+      }
       lappend slow [list $net $driver $loads $slew]
     }
   }

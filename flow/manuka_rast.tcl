@@ -141,6 +141,8 @@ set balance_ahead 1
 # wires, in rounds of sizing and splitting
 set clock_slew_target 40
 set clock_slew_rounds 8
+# and no clock net longer than this from its driver to a load (um)
+set clock_slew_length 60
 # The tile counter's increment follows px_tready, which arrives 470 ps
 # into the cycle, through the counter's carry logic (33 ps short at
 # global route): its registers are clocked one buffer late, within the
