@@ -56,14 +56,38 @@ check-bumps: $(BUILD)/manuka_rast/2_pdn.odb
 	$(PYTHON) flow/bump_sources.py $(BUILD)/manuka_rast/bumps.txt $(BUILD)/manuka_rast/bumps.toml
 	diff -q signoff/manuka_rast.bumps.toml $(BUILD)/manuka_rast/bumps.toml
 
+# Sign-off of one level. The command's exit status is kept in a file, so
+# that every step runs and the target below fails at the end if any step
+# failed; with make -j the partition's sign-off runs while the top is
+# built. SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_ARGS ?=
+signoff_status = $(BUILD)/signoff/$(1).status
+
+$(call signoff_status,tile_renderer): $(BUILD)/tile_renderer/6_final.gds $(BUILD)/tile_renderer/1_synth.v \
+		signoff/tile_renderer.toml signoff/tile_renderer.limits.toml signoff/pending
+	mkdir -p $(@D)
+	signoff run signoff/tile_renderer.toml $(SIGNOFF_ARGS) -j $(JOBS) --out $(BUILD)/signoff/tile_renderer; \
+	echo $$? > $@
+
+$(call signoff_status,manuka_rast): $(BUILD)/manuka_rast/6_final.gds $(BUILD)/manuka_rast/1_synth.v \
+		$(BUILD)/tile_renderer/views/tile_renderer.lef \
+		$(foreach corner,ss tt ff,$(BUILD)/tile_renderer/views/tile_renderer_$(corner).lib) \
+		signoff/manuka_rast.toml signoff/manuka_rast.limits.toml signoff/manuka_rast.bumps.toml signoff/pending
+	mkdir -p $(@D)
+	status=0; $(MAKE) check-bumps || status=1; \
+	signoff run signoff/manuka_rast.toml $(SIGNOFF_ARGS) -j $(JOBS) --out $(BUILD)/signoff/manuka_rast || status=1; \
+	echo $$status > $@
+
 # Both levels from a clean checkout to GDS, sign-off in full at each level,
 # the project's own checks, then the hand-off views and their check. Every
 # step runs; the target fails if any of them did.
 signoff:
-	$(MAKE) final-tile_renderer views-tile_renderer final-manuka_rast check-bumps
+	$(MAKE) $(call signoff_status,tile_renderer) $(call signoff_status,manuka_rast) views-tile_renderer
 	status=0; \
-	signoff run signoff/tile_renderer.toml -j $(JOBS) --out $(BUILD)/signoff/tile_renderer || status=1; \
-	signoff run signoff/manuka_rast.toml -j $(JOBS) --out $(BUILD)/signoff/manuka_rast || status=1; \
+	for level in tile_renderer manuka_rast; do \
+		echo "signoff: $$level exit status $$(cat $(BUILD)/signoff/$$level.status)"; \
+		test "$$(cat $(BUILD)/signoff/$$level.status)" = 0 || status=1; \
+	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
