@@ -59,7 +59,8 @@ check-bumps: $(BUILD)/manuka_rast/2_pdn.odb
 # Sign-off of one level. The command's exit status is kept in a file, so
 # that every step runs and the target below fails at the end if any step
 # failed; with make -j the partition's sign-off runs while the top is
-# built. SIGNOFF_ARGS passes --record or --release.
+# built. SIGNOFF_ARGS passes --record or --release. The bump check compares
+# the committed feed points with the grid, so they are no prerequisite.
 SIGNOFF_ARGS ?=
 signoff_status = $(BUILD)/signoff/$(1).status
 
