@@ -73,7 +73,7 @@ $(call signoff_status,tile_renderer): $(BUILD)/tile_renderer/6_final.gds $(BUILD
 $(call signoff_status,manuka_rast): $(BUILD)/manuka_rast/6_final.gds $(BUILD)/manuka_rast/1_synth.v \
 		$(BUILD)/tile_renderer/views/tile_renderer.lef \
 		$(foreach corner,ss tt ff,$(BUILD)/tile_renderer/views/tile_renderer_$(corner).lib) \
-		signoff/manuka_rast.toml signoff/manuka_rast.limits.toml signoff/manuka_rast.bumps.toml signoff/pending
+		signoff/manuka_rast.toml signoff/manuka_rast.limits.toml signoff/pending
 	mkdir -p $(@D)
 	status=0; $(MAKE) check-bumps || status=1; \
 	signoff run signoff/manuka_rast.toml $(SIGNOFF_ARGS) -j $(JOBS) --out $(BUILD)/signoff/manuka_rast || status=1; \
