@@ -59,8 +59,10 @@ check-bumps: $(BUILD)/manuka_rast/2_pdn.odb
 # Sign-off of one level. The command's exit status is kept in a file, so
 # that every step runs and the target below fails at the end if any step
 # failed; with make -j the partition's sign-off runs while the top is
-# built. SIGNOFF_ARGS passes --record or --release. The bump check compares
-# the committed feed points with the grid, so they are no prerequisite.
+# built. SIGNOFF_ARGS passes --record or --release, which sign-off takes
+# only one at a time. The bump check compares the committed feed points
+# with the grid, so they are no prerequisite. No recipe here names $(MAKE),
+# since make -n runs such lines.
 SIGNOFF_ARGS ?=
 signoff_status = $(BUILD)/signoff/$(1).status
 
@@ -75,7 +77,9 @@ $(call signoff_status,manuka_rast): $(BUILD)/manuka_rast/6_final.gds $(BUILD)/ma
 		$(foreach corner,ss tt ff,$(BUILD)/tile_renderer/views/tile_renderer_$(corner).lib) \
 		signoff/manuka_rast.toml signoff/manuka_rast.limits.toml signoff/pending
 	mkdir -p $(@D)
-	status=0; $(MAKE) check-bumps || status=1; \
+	status=0; \
+	$(PYTHON) flow/bump_sources.py $(BUILD)/manuka_rast/bumps.txt $(BUILD)/manuka_rast/bumps.toml || status=1; \
+	diff -q signoff/manuka_rast.bumps.toml $(BUILD)/manuka_rast/bumps.toml || status=1; \
 	signoff run signoff/manuka_rast.toml $(SIGNOFF_ARGS) -j $(JOBS) --out $(BUILD)/signoff/manuka_rast || status=1; \
 	echo $$status > $@
 

@@ -42,8 +42,13 @@ for name in "${names[@]}"; do
   DEPTH=2
   BAD_DEPTH=""
   ENGINE="smtbmc yices"
+  MEMORIES=map
   source "$proof/settings"
   mode=prove
+  memory_pass=memory_map
+  if [ "$MEMORIES" = arrays ]; then
+    memory_pass="memory -nomap"
+  fi
   if [ $bad -eq 1 ] && [ -n "$BAD_DEPTH" ]; then
     mode=bmc
     DEPTH=$BAD_DEPTH
@@ -110,7 +115,7 @@ read_rtlil prepared.il
 read -formal miter.sv
 prep -top miter
 flatten
-memory_map
+$memory_pass
 techmap
 opt -fast
 setundef -zero -init
