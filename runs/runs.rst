@@ -220,3 +220,14 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - --
      - 66%
+   * - :doc:`top_fanout_slew`, run I
+     - manuka_rast
+     - detailed routing (ended by memory exhaustion)
+     - +4.8 (flow, global route)
+     - 0.0 (flow)
+     - +14.2 (flow)
+     - 0
+     - --
+     - 39,268 synthesized
+     - 85,541 with partitions and SRAMs
+     - 66%
