@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 4
 BUILD := build
 
-.PHONY: all ci model-test cases check-cases unit bench early mutants coverage signoff check-bumps clean
+.PHONY: all ci model-test cases check-cases unit bench early mutants coverage signoff release check-bumps clean
 
 all: ci
 
@@ -95,6 +95,15 @@ signoff:
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views check-views || status=1; \
+	exit $$status
+
+# Release bars at both levels on the build that make signoff left, in runs
+# of their own, since sign-off compares a release with the recorded figures
+release:
+	status=0; \
+	for level in tile_renderer manuka_rast; do \
+		signoff run signoff/$$level.toml --release -j $(JOBS) --out $(BUILD)/signoff/$$level.release || status=1; \
+	done; \
 	exit $$status
 
 # CI: the groups side by side, each with its log in build/ci. The
