@@ -141,7 +141,7 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make place` | both levels through placement (`build/<level>/3_place.odb`) |
 | `make bench` | the top-level testbench at both levels through `signoff` |
 | `make mutants` | sign-off's mutant analysis of the bench |
-| `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` | both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
+| `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
 | `make release` | `signoff run --release` at both levels on the build that `make signoff` left, after its recorded figures are committed |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
