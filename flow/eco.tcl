@@ -132,6 +132,46 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
+# Slew and capacitance misses take SLVT at their net's driver, whose
+# stronger output keeps the routed load, where hold keeps a guard. Run J
+# left four pins up to 12 ps over the limit at SS after global route's
+# repair, on scan inputs and a long data net.
+proc limit_drivers {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+set limit_swaps 0
+foreach name [limit_drivers] {
+  lassign [cell_slacks [get_cells $name]] setup hold
+  if {$hold > $eco_hold_guard} {
+    incr limit_swaps [swap_to $name SL]
+  }
+}
+# A full timing update, since the incremental one read -901 ps after
+# these swaps where a full path search found no violation
+sta::find_timing_cmd 1
+puts [format "eco: %d swaps for slew and capacitance, %d pins over the slew limit and %d over the capacitance limit left" \
+  $limit_swaps [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 close $swap_file
 puts [format "eco: %d swaps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $swapped $setup_before \
   [sta::worst_slack -max] $hold_before [sta::worst_slack -min]]
