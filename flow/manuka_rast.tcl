@@ -180,8 +180,12 @@ set grt_slew_margin 20
 set eco_stage 1
 set eco_rounds 6
 set eco_paths 400
-set eco_setup_margin 0
-set eco_hold_margin 2
+# Margins over the flow's own figures, which time every mode at once: run
+# J's sign-off read 7.7 ps less hold at FF in shift mode on the east
+# feed-through's inputs (flow +6.9 ps, sign-off -0.8 ps), and flat timing
+# read 8 ps less setup at SS on px_tready's paths (flow +0.6, flat -7.4)
+set eco_setup_margin 10
+set eco_hold_margin 10
 # Swaps keep this much of the other check's slack through the cell
 set eco_hold_guard 10
 set eco_setup_guard 30
