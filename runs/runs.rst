@@ -231,3 +231,25 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - 85,541 with partitions and SRAMs
      - 66%
+   * - :doc:`clean_build_j`, run J
+     - tile_renderer
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +22.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,642
+     - 54.8%
+   * - :doc:`clean_build_j`, run J, ECO of afc8436
+     - manuka_rast
+     - GDS, sign-off stopped after its timing checks
+     - +0.6 (flow, after ECO)
+     - 0.0 (flow)
+     - -0.8 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 39,268 synthesized
+     - --
+     - 66%
