@@ -17,7 +17,15 @@ every RTL register (a flow change, 4667a2f), and the dispatcher keeps the
 tile counter's and the tiles-in-flight count's next values as nets so that
 `px_tready` only selects (bc1c7fb, 2acd9af).
 
-- The partition `tile_renderer` is **signed off**: its third pass (flow of
+- Run J (record `runs/clean_build_j.rst`) is the first `make signoff` of
+  both levels from an empty build folder, in a clean clone beside this
+  checkout so that the locked limits are compared. Its partition, rebuilt
+  from the committed flow, gave **SIGNOFF PASS** (28 checks, `--record`,
+  setup +22.3 ps, hold +7.6 ps, row in `runs/signoff.csv`). Its top's
+  first sign-off was stopped after its timing checks read a shift-mode
+  hold miss of 0.8 ps at FF and one slew pin; the ECO stage got 10 ps
+  margins (8230ca2) and the top's sign-off runs again.
+- The partition `tile_renderer` was first **signed off** in its third pass (flow of
   commit 25af9e2, record `runs/partition_third_pass.rst`) gave SIGNOFF PASS
   in a full run of `signoff run signoff/tile_renderer.toml --record` in
   this checkout at commit 03896e2, with the locked limits compared (28
