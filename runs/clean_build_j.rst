@@ -101,3 +101,38 @@ stage (commit 8230ca2). On run J's routed database the stage then made
 RVT, and the flow read setup +26.0 ps and hold +7.3 ps. The build's
 ``5_eco.odb`` was removed so that make redid the stage, and the top's
 sign-off ran again.
+
+Second sign-off of the top
+--------------------------
+
+With the ECO of 8230ca2 the top's sign-off ran in full (62 minutes on 8
+cores)::
+
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 1 pins over; worst _50097_/B 0.3266 ns (at most 0.32)
+  PASS  slack        60 of 60 items passed
+  PASS  drc          3 of 3 items passed, 3740 s
+  SIGNOFF OPEN manuka_rast (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ==============  ==============
+Figure                          Run G           Run J
+==============================  ==============  ==============
+setup slack, SS                 -5.85 ps        +21.9 ps
+hold slack (shift, FF)          +1.2 ps         +1.2 ps
+pins over the slew limit, SS    142             1
+clock latency, skew             490.1, 106.4    493.1, 90.0
+port skew                       45.0 ps         44.5 ps
+clock slew (sign-off, TT)       50.8 ps         43.0 ps
+IR drop                         1.30%           1.30%
+power on the workload           186.89 mW       186.87 mW
+DRC                             0               0
+==============================  ==============  ==============
+
+The own checks ran beside it on the same databases with sign-off's
+parasitics (``make -f checks/checks.mk``, outside ``make signoff``): flat
+timing passed with setup +17.9 ps at SS and hold +3.4 ps in shift at FF,
+clock slew passed on all 9,172 tree pins of the top (54.6 ps at SS, run
+G 65.5 ps), and scan shift (84 chains of the top with the partitions'),
+MBIST and the layout targets (SLVT 0.7% of the top's cells) passed. The
+power ratio check had not ended when this record was written. The own
+checks and views inside ``make signoff`` had not run yet either.

@@ -253,3 +253,14 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - --
      - 66%
+   * - :doc:`clean_build_j`, run J, ECO of 8230ca2
+     - manuka_rast
+     - GDS, full sign-off (open: one slew pin)
+     - +21.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 39,268 synthesized
+     - 7,052 own cells
+     - 65.5%

@@ -11,113 +11,95 @@ east and holds the AXI4-Lite configuration registers.
 
 ![partition after routing: signal and clock wires on M3 to M6](runs/tile_renderer_final_route.png)
 
-The design is **not signed off**. The RTL was frozen at commit a73c9c9;
-later changes carry their reason from a report: the top's synthesis keeps
-every RTL register (a flow change, 4667a2f), and the dispatcher keeps the
-tile counter's and the tiles-in-flight count's next values as nets so that
-`px_tready` only selects (bc1c7fb, 2acd9af).
+The design is **not signed off**: one pin of the top is over the slew
+limit (below). The RTL was frozen at commit a73c9c9; later changes carry
+their reason from a report: the top's synthesis keeps every RTL register
+(a flow change, 4667a2f), and the dispatcher keeps the tile counter's and
+the tiles-in-flight count's next values as nets so that `px_tready` only
+selects (bc1c7fb, 2acd9af).
 
-- Run J (record `runs/clean_build_j.rst`) is the first `make signoff` of
-  both levels from an empty build folder, in a clean clone beside this
-  checkout so that the locked limits are compared. Its partition, rebuilt
-  from the committed flow, gave **SIGNOFF PASS** (28 checks, `--record`,
-  setup +22.3 ps, hold +7.6 ps, row in `runs/signoff.csv`). Its top's
-  first sign-off was stopped after its timing checks read a shift-mode
-  hold miss of 0.8 ps at FF and one slew pin; the ECO stage got 10 ps
-  margins (8230ca2) and the top's sign-off runs again.
-- The partition `tile_renderer` was first **signed off** in its third pass (flow of
-  commit 25af9e2, record `runs/partition_third_pass.rst`) gave SIGNOFF PASS
-  in a full run of `signoff run signoff/tile_renderer.toml --record` in
-  this checkout at commit 03896e2, with the locked limits compared (28
-  checks passed; the figures equal the earlier run's row in
-  `runs/signoff.csv`), and again at commit 788eca2 after the dispatcher's
-  RTL changes, which its bench reads: SIGNOFF PASS, 28 checks, the same
-  figures.
-- The top `manuka_rast` is rebuilt on that partition with a designed clock
-  distribution: each test clock mux fixed at its pin with its own buffer,
-  a BUFx16f trunk to the partitions' clock pins, balancing against the
-  partitions' internal latency, the feed-through spread over bands at its
-  pins, a denser M8 and M9 mesh, and synthesis that keeps every RTL
-  register (runs D and E, `runs/top_clock_trunk.rst`). Run G (record
-  `runs/top_clock_slew.rst`, flow of commits ee2c1bd to fe1a49a, picture
-  below) adds a clock slew repair in the tree stage, the top's own scan
-  pins on the north edge above their chains, and a timing ECO by threshold
-  swaps on the routed database (196 swaps, no wire changed). It routed
-  with 0 violations in 68 minutes.
-- Run G's full sign-off (`--record`, checkout of fe1a49a): SIGNOFF FAIL,
-  26 passed, where the only failure is the clocks check, which passed
-  (slew and port skew) and found its pending row obsolete; the row is
-  removed since, and the clocks check run again alone on the same
-  databases passed 21 of 21 items. Every hold check passes in every mode, and LVS, DRC, IR,
-  power, bench, mutants and coverage pass. Open: setup at SS misses by 5.85 ps on one endpoint
-  (`fte_ready` into `fte_data[511]_reg`, through a BUFx10 with 108 loads),
-  and electrical has 142 pins over the 0.32 ns slew limit at SS (worst
-  0.68 ns, a BUFx3 left driving 282 um by the global-route stage's setup
-  repair). The fixes (a fanout limit in placement, slew repair with margin
-  after setup repair) are committed (f122029) and wait for the next build.
-- Own checks on run G: clock slew on every tree pin 65.5 ps at SS on one
-  pin (run E: 255.8 ps, 267 pins), scan shift, MBIST, the four-state run
-  and the views check pass; flat timing passes hold in every mode and
-  misses setup by 26.6 ps at SS on the `fte_ready` paths.
+Run J (record `runs/clean_build_j.rst`) is the first `make signoff` of
+both levels from an empty build folder, with the top built on the
+partition of the same run. It ran in a clean clone beside this checkout,
+so that sign-off compared the locked limits, on the flow of commit 8230ca2
+(the clone started at 1a34c58; later commits changed only the ECO stage,
+documents, proofs and the pending list, and make redid the ECO stage).
 
-![top run G after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_g_route.png)
+- Partition `tile_renderer`: **SIGNOFF PASS**, 28 checks, `--record`, lock
+  compared (setup +22.3 ps, hold +7.6 ps, IR 0.24%, DRC 0).
+- Top `manuka_rast`: **SIGNOFF OPEN**, where the only item left is
+  electrical: one pin, `_50097_/B`, reads 326.6 ps of slew at SS against
+  0.32 ns. It is the load of the partition output `u_tile3/px_tdata[24]`,
+  105 um away, which no threshold swap reaches. Setup and hold pass in
+  every mode at SS and FF (60 of 60 items), as do LVS, IR, clocks, bench,
+  equivalence, crossings and routing (table below).
+- Own checks on run J's databases with sign-off's parasitics: flat timing
+  passes (setup +17.9 ps, hold +3.4 ps), clock slew on every tree pin
+  passes at both levels (top 54.6 ps at SS), scan shift through every
+  chain of both levels and the layout targets pass.
+
+The top's tree is the designed distribution of runs D to J: each test
+clock mux fixed at its pin with its own buffer, a BUFx16f trunk to the
+partitions' clock pins, balancing against the partitions' internal
+latency with its delay ahead of each group's driver, and a slew repair
+that sizes and splits clock nets over 40 ps at SS or over 60 um long. The
+feed-through is spread over bands at its pins, the M8 and M9 mesh is
+denser than stock, placement repairs fanout over 64, global route repairs
+slew again after setup repair, and an ECO stage swaps thresholds on the
+routed database (374 swaps in run J, no wire changed).
+
+![top run J after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_j_route.png)
 
 The table names the run behind each figure.
 
 ## Targets and results
 
-Partition figures come from the partition's third pass (flow of commit
-25af9e2, `runs/partition_third_pass.rst`, sign-off in this checkout at
-03896e2, row in `runs/signoff.csv`). Top figures come from run G
-(`runs/top_clock_slew.rst`, row in `runs/signoff.csv`), its sign-off on
-the checkout of fe1a49a and its own checks on the same databases; earlier
-runs' figures follow where they help to compare.
+Figures come from run J (`runs/clean_build_j.rst`): both levels' sign-off
+with `--record` in the clean clone (rows in `runs/signoff.csv`), and the
+own checks on the same databases with sign-off's parasitics. Earlier runs'
+figures follow where they help to compare.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
-| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items), run G | full runs |
+| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | run J |
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 86.7% / 85.0% | 96.7% / 95.0% (run G; six of the last eight survivors have equivalence proofs, `tests/formal`) | full runs |
-| coverage, lines / branches | 90% / 90% | 99.3% / 99.0% | 99.8% / 99.4% (run G) | full runs; `signoff --only coverage` in CI |
+| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; seven of the last eight survivors have equivalence proofs (`tests/formal`) | run J |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run J; `signoff --only coverage` in CI |
 | no unknown control output after reset | none | -- | none (pass, run G) | `tests/xcheck/run.sh` |
-| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own (run G); 38,862 in run A, whose synthesis merged equal flops | `make synth` |
+| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run J |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
-| utilization | 54% (partition) | 54.8% | 65.5% with the partitions (run G) | full runs |
-| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | func and mbist setup -5.85 ps at SS on one endpoint (fails); hold +1.2 ps worst (shift, FF), every mode passes (run G; run E -25.8 / -5.2, shift -7.9) | full runs |
-| flat timing across the hierarchy | 0 | -- | func and mbist setup -26.6 ps at SS on the `fte_ready` paths (fails); hold +2.3 ps at FF and shift pass (run G; run E -35.7 / -5.2) | `checks/flat_timing.tcl` |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 490.1 ps, 106.4 ps, port skew 45.0 ps (pass; run E 440.2 ps and 50.4 ps at FF, run A 1,047.5 ps) | full runs |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); 47.1 ps at SS on all 4,763 tree pins (own check, third pass) | sign-off: 50.8 ps at TT (pass; run E 232.0 ps); own check: 65.5 ps at SS on one of the tree pins, the same in every mode (fails; run E 255.8 ps on 267 pins) | full runs; `checks/clock_slew.py` |
-| scan shift through every chain, final netlist | pass | pass (16 chains) | pass (20 chains with the partitions' 64, run G) | `checks/scan_shift.py` |
-| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (run G: 5,120 enables on each SRAM); the bench's BIST run also flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
-| SLVT share | at most 32% | 0.0% | 0.0% | `checks/targets.py` |
-| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass (run G) | `checks/targets.py` |
-| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run G; run A 2.81%) | full runs |
-| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass (run G) | full runs |
-| power | -- | 38.75 mW on the workload | 186.89 mW on the workload (macros 173.42 mW, estimates), run G | full runs |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF FAIL** in run G's `--record` run only because the clocks check passed under a pending row that it had made obsolete (row removed since); 26 passed, open slack and electrical, each with its row in `signoff/pending` | full runs |
+| utilization | 54% (partition) | 54.8% | 65.5% with the partitions | run J |
+| setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps | +21.9 ps (SS, func and mbist) / +1.2 ps (shift, FF); every mode passes at SS, TT and FF (run G: -5.85 ps setup) | run J |
+| flat timing across the hierarchy | 0 | -- | setup +17.9 ps at SS (func, mbist), hold +3.4 ps (shift, FF): pass (run G: -26.6 ps setup) | run J, `checks/flat_timing.tcl` |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps (third pass) | 493.1 ps, 90.0 ps, port skew 44.5 ps (pass) | run J |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off, third pass) | sign-off 43.0 ps at TT; own check 54.6 ps at SS on all 9,172 tree pins, every mode (pass; run G 65.5 ps) | run J; `checks/clock_slew.py` |
+| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops) | run J, `checks/scan_shift.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (run J); the bench's BIST run also flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
+| SLVT share | at most 32% | 0.1% | 0.7% (0.3% over both levels) | run J, `checks/targets.py` |
+| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run J, `checks/targets.py` |
+| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run J |
+| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run J |
+| power | -- | 38.75 mW on the workload | 186.87 mW on the workload (macros 173.41 mW, estimates) | run J |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 28 passed, open electrical (one pin at 326.6 ps of slew at SS, row in `signoff/pending`) | run J |
 | idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.35 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run G) | `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
 ## Open items
 
-- Top sign-off (run G): setup at SS misses by 5.85 ps on `fte_ready` into
-  `fte_data[511]_reg` through a BUFx10 with 108 loads, and 142 pins are
-  over the 0.32 ns slew limit at SS (worst 0.68 ns, a BUFx3 that setup
-  repair at global route left driving 282 um). A fanout limit in
-  placement and slew repair with margin after setup repair are committed
-  (f122029) and not yet shown by a build. The same limit in the
-  global-route stage (run H) had not finished its first pass after
-  45 minutes and was stopped.
-- Own clock slew check: one tree pin at 65.5 ps at SS
-  (`clkbuf_leaf_78_core_clock/A`); flat timing misses setup by 26.6 ps at
-  SS on the `fte_ready` paths.
-- Mutants: two survivors have neither a test nor a proof (the top's 14 and
-  the partition's 103); two of the six proofs rest on the sorter's
-  contract, read from the RTL and not proved (`runs/mutant_survivors.rst`).
-- The full `make signoff` from a clean checkout, with the top built on the
-  partition of the same run, has not been run; the figures here come from
-  stage-by-stage runs in separate build folders.
-- The partition's latency (271 ps of the top's 490 ps) was not reduced.
+- Top electrical (run J): one pin over the slew limit at SS, `_50097_/B`
+  at 326.6 ps. Its driver is the partition output `u_tile3/px_tdata[24]`
+  (206 ps at the pin), 105 um from the dispatcher's AND2, and global
+  route's slew repair left the net unbuffered. The fix is a buffer at
+  such partition outputs in the top's placement, which needs a rebuild
+  from placement and was not started.
+- Release 1.0 (`make release`) waits for that item; the full
+  `make signoff` of run J was at its own checks and views when this was
+  written, and the power ratio check on run J's databases had not ended
+  (run G's figures stand in the table).
+- Mutants: the top's survivor 14 has neither a test nor a proof; three of
+  the seven proofs rest on contracts read from the RTL and not proved
+  (`runs/mutant_survivors.rst`).
+- The partition's latency (271 ps of the top's 493 ps) was not reduced.
 
 ## Layout of the repository
 
