@@ -104,6 +104,9 @@ set ir_estimate_limit 1.9
 # not finished its first pass after 45 minutes (run H, stopped).
 set place_density 0.60
 set max_fanout 64
+# Partition outputs with loads farther than this get a buffer at their pin
+set block_output_reach 60
+set block_output_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 
 # Clock tree. Leaf clusters stay small, so that the clock pins' slew stays

@@ -9,6 +9,46 @@ estimate_parasitics -placement
 # A buffer at every port that switches
 buffer_ports -inputs -outputs
 
+# A buffer at each hardened block's output whose net reaches farther than
+# the level's block_output_reach (um), placed at the block's pin. Run J's
+# sign-off read 327 ps of slew at a load 105 um from a partition output,
+# whose driver sits inside the block, and no later repair buffered it.
+if {[info exists block_output_reach]} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $block_output_reach]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+      set loads {}
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal]} {
+          lappend loads [sta::find_pin [$load getName /]]
+          set box [$load getBBox]
+          set far [expr {max($far, abs(([$box xMin] + [$box xMax]) / 2 - $x0) + abs(([$box yMin] + [$box yMax]) / 2 - $y0))}]
+        }
+      }
+      if {$far > $reach && [llength $loads] && ![llength [$net getBTerms]]} {
+        insert_buffer -buffer_cell $block_output_buffer -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]] \
+          -buffer_name block_output_$count -net_name block_output_net_$count
+        incr count
+      }
+    }
+  }
+  puts "place: $count block outputs buffered at their pins"
+}
+
 # Slew, capacitance and fanout, then setup
 if {[info exists max_fanout]} {
   set_max_fanout $max_fanout [current_design]
