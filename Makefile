@@ -85,7 +85,9 @@ $(call signoff_status,manuka_rast): $(BUILD)/manuka_rast/6_final.gds $(BUILD)/ma
 
 # Both levels from a clean checkout to GDS, sign-off in full at each level,
 # the project's own checks, then the hand-off views and their check. Every
-# step runs; the target fails if any of them did.
+# step runs; the target fails if any of them did. The own checks run one
+# at a time, since the MBIST and power checks build one simulation (run J:
+# side by side, the MBIST check's build failed on the other's headers).
 signoff:
 	$(MAKE) $(call signoff_status,tile_renderer) $(call signoff_status,manuka_rast) views-tile_renderer
 	status=0; \
@@ -93,7 +95,7 @@ signoff:
 		echo "signoff: $$level exit status $$(cat $(BUILD)/signoff/$$level.status)"; \
 		test "$$(cat $(BUILD)/signoff/$$level.status)" = 0 || status=1; \
 	done; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -j1 -k checks || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
 
