@@ -136,3 +136,25 @@ G 65.5 ps), and scan shift (84 chains of the top with the partitions'),
 MBIST and the layout targets (SLVT 0.7% of the top's cells) passed. The
 power ratio check had not ended when this record was written. The own
 checks and views inside ``make signoff`` had not run yet either.
+
+Own checks inside make signoff
+------------------------------
+
+``make signoff`` then ran the own checks under ``make -j3``. Flat timing,
+clock slew at both levels, scan shift, the four-state run, the layout
+targets and the power ratios passed::
+
+  power: idle / full load 0.084 (limit 0.15)
+  power: one_partition / full load 0.318 (limit 0.40)
+  power: PASS
+
+MBIST failed before it simulated anything, because it built its
+simulation in the same folder as the power check at the same time::
+
+  cc1plus: error: one or more PCH files were found, but they were invalid
+  mbist_netlist: FAIL Verilator failed to build activity_tb, see build/checks/power/sim/build.log
+
+The same check alone on the same netlists passed (5,120 enables on each
+of the 28 SRAMs, ``mbist_done`` after 5,126 cycles), and ``make signoff``
+runs the own checks one at a time since ce94e25. The hand-off views and
+their check had not run when this record was written.

@@ -33,10 +33,11 @@ documents, proofs and the pending list, and make redid the ECO stage).
   105 um away, which no threshold swap reaches. Setup and hold pass in
   every mode at SS and FF (60 of 60 items), as do LVS, IR, clocks, bench,
   equivalence, crossings and routing (table below).
-- Own checks on run J's databases with sign-off's parasitics: flat timing
-  passes (setup +17.9 ps, hold +3.4 ps), clock slew on every tree pin
-  passes at both levels (top 54.6 ps at SS), scan shift through every
-  chain of both levels and the layout targets pass.
+- Own checks on run J's databases with sign-off's parasitics all pass:
+  flat timing (setup +17.9 ps, hold +3.4 ps), clock slew on every tree pin
+  at both levels (top 54.6 ps at SS), scan shift through every chain,
+  MBIST on all 28 SRAMs, the four-state run, the power ratios (8.4% idle,
+  31.8% one partition) and the layout targets.
 
 The top's tree is the designed distribution of runs D to J: each test
 clock mux fixed at its pin with its own buffer, a BUFx16f trunk to the
@@ -65,7 +66,7 @@ figures follow where they help to compare.
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
 | mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; seven of the last eight survivors have equivalence proofs (`tests/formal`) | run J |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run J; `signoff --only coverage` in CI |
-| no unknown control output after reset | none | -- | none (pass, run G) | `tests/xcheck/run.sh` |
+| no unknown control output after reset | none | -- | none (pass) | run J, `tests/xcheck/run.sh` |
 | cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run J |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
 | utilization | 54% (partition) | 54.8% | 65.5% with the partitions | run J |
@@ -74,14 +75,14 @@ figures follow where they help to compare.
 | clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps (third pass) | 493.1 ps, 90.0 ps, port skew 44.5 ps (pass) | run J |
 | clock slew, every tree pin | 60 ps | 32.5 ps (sign-off, third pass) | sign-off 43.0 ps at TT; own check 54.6 ps at SS on all 9,172 tree pins, every mode (pass; run G 65.5 ps) | run J; `checks/clock_slew.py` |
 | scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops) | run J, `checks/scan_shift.py` |
-| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (run J); the bench's BIST run also flags a fault in each of the 28 SRAMs | `checks/mbist_netlist.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles); the bench's BIST run also flags a fault in each of the 28 SRAMs | run J, `checks/mbist_netlist.py` |
 | SLVT share | at most 32% | 0.1% | 0.7% (0.3% over both levels) | run J, `checks/targets.py` |
 | layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run J, `checks/targets.py` |
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run J |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run J |
 | power | -- | 38.75 mW on the workload | 186.87 mW on the workload (macros 173.41 mW, estimates) | run J |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 28 passed, open electrical (one pin at 326.6 ps of slew at SS, row in `signoff/pending`) | run J |
-| idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.35 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass, run G) | `checks/power.py` |
+| idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.34 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run J, `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
 ## Open items
@@ -92,10 +93,16 @@ figures follow where they help to compare.
   route's slew repair left the net unbuffered. The fix is a buffer at
   such partition outputs in the top's placement, which needs a rebuild
   from placement and was not started.
-- Release 1.0 (`make release`) waits for that item; the full
-  `make signoff` of run J was at its own checks and views when this was
-  written, and the power ratio check on run J's databases had not ended
-  (run G's figures stand in the table).
+- Release 1.0 (`make release`) waits for that item.
+- Run J's `make signoff` ran every own check: all passed except MBIST,
+  whose simulation build collided with the power check's under `make -j3`
+  (fixed in ce94e25); MBIST passed on the same netlists when run alone.
+  Its hand-off views had not been written when this was committed, so the
+  views in the integration notes are run G's.
+- Run K (not recorded yet) rebuilds the top from run J's placement with
+  the partition-output buffers of eaa50fd: 335 buffers, 462 hold buffers
+  after the tree (run J 1,798), and -16.3 ps of setup at SS at global
+  route on `ftw_ready_reg` into the east feed-through, before the ECO.
 - Mutants: the top's survivor 14 has neither a test nor a proof; three of
   the seven proofs rest on contracts read from the RTL and not proved
   (`runs/mutant_survivors.rst`).
