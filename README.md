@@ -81,7 +81,7 @@ figures follow where they help to compare.
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run J |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run J |
 | power | -- | 38.75 mW on the workload | 186.87 mW on the workload (macros 173.41 mW, estimates) | run J |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 28 passed, open electrical (one pin at 326.6 ps of slew at SS, row in `signoff/pending`) | run J |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 28 passed, open electrical (one pin at 326.6 ps of slew at SS, then listed in `signoff/pending`; the list is now empty, so the same miss would read SIGNOFF FAIL) | run J |
 | idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.34 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run J, `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
@@ -91,8 +91,10 @@ figures follow where they help to compare.
   at 326.6 ps. Its driver is the partition output `u_tile3/px_tdata[24]`
   (206 ps at the pin), 105 um from the dispatcher's AND2, and global
   route's slew repair left the net unbuffered. The fix is a buffer at
-  such partition outputs in the top's placement, which needs a rebuild
-  from placement and was not started.
+  such partition outputs in the top's placement (eaa50fd). Run K builds
+  it on run J's partition, and run L, a clean `make signoff` of commit
+  3897122, builds both levels with it. `signoff/pending` was emptied for
+  run L, so a top that still misses electrical will read SIGNOFF FAIL.
 - Release 1.0 (`make release`) waits for that item.
 - Run J's `make signoff` ran every own check: all passed except MBIST,
   whose simulation build collided with the power check's under `make -j3`
