@@ -264,3 +264,14 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - 7,052 own cells
      - 65.5%
+   * - :doc:`top_output_buffers_k`, run K
+     - manuka_rast
+     - GDS without sign-off (flow's figures)
+     - +13.7 (flow, after ECO)
+     - 0.0 (flow)
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 39,268 synthesized
+     - --
+     - 66%
