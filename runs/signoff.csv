@@ -36,10 +36,10 @@ tile_renderer,core_area_um2,17555
 tile_renderer,die_area_um2,18168
 tile_renderer,excepted_endpoints,0
 tile_renderer,exceptions,3
-tile_renderer,hold_slack_ns,0.007583
+tile_renderer,hold_slack_ns,0.007083
 tile_renderer,period_ns,0.938
-tile_renderer,power_mw,38.7493
-tile_renderer,setup_slack_ns,0.022265
+tile_renderer,power_mw,38.7517
+tile_renderer,setup_slack_ns,0.025095
 tile_renderer,synth_cells,29867
 tile_renderer,timed_endpoints,26316
-tile_renderer,wire_length_um,183719
+tile_renderer,wire_length_um,183736
