@@ -62,9 +62,18 @@ pins over the slew limit, SS                1               0
 utilization with the partitions             65.5%           66%
 ==========================================  ==============  ==============
 
-Run K was not signed off. Its figures are the flow's, and the slew read
-uses the flow's SPEF, not sign-off's extraction. The clean build L uses
-the same flow and gives the sign-off figures. Setup before the ECO came
+Run K had no full sign-off. Sign-off's ``slack``, ``electrical`` and
+``clocks`` checks alone (``--only``, 4 jobs) passed on its final database,
+with setup +13.9 ps and hold +0.8 ps (shift at FF), 19 of 19 electrical
+items and 21 of 21 clock items::
+
+  PASS  electrical   19 of 19 items passed, 390 s
+  PASS  slack        60 of 60 items passed, 391 s
+  PASS  clocks       21 of 21 items passed, 1604 s
+  figures: period_ns=0.938 setup_slack_ns=0.013866 hold_slack_ns=0.00076
+
+The other checks were not run on run K. The clean build L uses the same
+flow on a partition of its own and gives the full sign-off figures. Setup before the ECO came
 out 31 ps worse than run J's, and the ECO made up for it with more SLVT,
 so the margin at sign-off is expected to be smaller than run J's +21.9 ps.
 
