@@ -266,10 +266,10 @@ routing, so they are not measured yet.
      - 65.5%
    * - :doc:`top_output_buffers_k`, run K
      - manuka_rast
-     - GDS without sign-off (flow's figures)
-     - +13.7 (flow, after ECO)
-     - 0.0 (flow)
-     - +7.8 (flow)
+     - final database; sign-off's slack, electrical and clocks pass
+     - +13.9 (sign-off)
+     - 0
+     - +0.8 (sign-off, shift, FF)
      - 0
      - 0
      - 39,268 synthesized
