@@ -39,6 +39,7 @@ for name in "${names[@]}"; do
   SEPARATE=()
   FUNCTIONS=()
   PARAMETERS=()
+  ROOT_CLOCK=""
   DEPTH=2
   BAD_DEPTH=""
   ENGINE="smtbmc yices"
@@ -59,16 +60,21 @@ for name in "${names[@]}"; do
     cp "$root/$path" "$work/"
   done
 
-  # Mutated copy, with its module renamed by the patch
-  target="$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$proof/mutant.patch" | head -n 1)"
-  mkdir -p "$work/mutant/$(dirname "$target")"
-  cp "$root/$target" "$work/mutant/$target"
+  # Mutated copy, with its modules renamed by the patch
+  targets=($(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$proof/mutant.patch"))
+  for target in "${targets[@]}"; do
+    mkdir -p "$work/mutant/$(dirname "$target")"
+    cp "$root/$target" "$work/mutant/$target"
+  done
   patch -s -p1 -d "$work/mutant" < "$proof/mutant.patch"
   if [ $bad -eq 1 ]; then
     patch -s -p1 -d "$work/mutant" < "$proof/bad.patch"
   fi
-  mutant="$(basename "$target" .sv)_mutant.sv"
-  cp "$work/mutant/$target" "$work/$mutant"
+  mutants=()
+  for target in "${targets[@]}"; do
+    mutants+=("$(basename "$target" .sv)_mutant.sv")
+    cp "$work/mutant/$target" "$work/${mutants[-1]}"
+  done
 
   # Both copies flattened, the listed submodules cut out, registers exposed
   {
@@ -82,7 +88,7 @@ for name in "${names[@]}"; do
     for path in "${SOURCES[@]}"; do
       echo -n " $(basename "$path")"
     done
-    echo " $mutant"
+    echo " ${mutants[*]}"
     echo "setattr -mod -unset top"
     for module in "${CUT[@]}"; do
       echo "blackbox $module"
@@ -94,6 +100,20 @@ for name in "${names[@]}"; do
     echo "memory -nomap"
     echo "memory_map"
     echo "opt_clean"
+    # Registers behind a clock gate load only while its enable is high. The
+    # clock mark that formalff leaves is removed, because SBY's own formalff
+    # pass stops on it, and the zero start is set before SBY optimizes a
+    # register with a constant next value away.
+    if [ -n "$ROOT_CLOCK" ]; then
+      echo "dffunmap"
+      for module in "$TOP" "${TOP}_mutant"; do
+        echo "techmap -map $here/gated_dff.v $module/t:\$dff $module/w:$ROOT_CLOCK %x:+[CLK] $module/t:\$dff %i %d"
+      done
+      echo "formalff -clk2ff"
+      echo "setattr -unset replaced_by_gclk $TOP/w:* ${TOP}_mutant/w:*"
+      echo "setundef -zero -init $TOP ${TOP}_mutant"
+      echo "opt_clean"
+    fi
     for module in "${CUT[@]}"; do
       echo "expose -evert -sep _ $TOP/t:$module ${TOP}_mutant/t:$module"
     done
