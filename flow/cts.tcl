@@ -733,8 +733,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# Setup repair keeps the fanout buffers where placement limited fanout
+set setup_repair_options {}
+if {[info exists max_fanout]} {
+  lappend setup_repair_options -skip_buffer_removal
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 detailed_placement
 free_hold_buffers
 estimate_parasitics -placement
@@ -745,7 +750,7 @@ if {[info exists port_escape]} {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 detailed_placement
 optimize_mirroring
 global_connect

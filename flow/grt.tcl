@@ -26,9 +26,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-# A level may skip setup repair here where it does not converge
+# A level may skip setup repair here where it does not converge. Where
+# placement limited fanout, setup repair keeps the fanout buffers.
+set setup_repair_options {}
+if {[info exists max_fanout]} {
+  lappend setup_repair_options -skip_buffer_removal
+}
 if {![info exists grt_repair_setup] || $grt_repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 }
 # Slew and capacitance again after setup repair, which checks neither, with
 # a margin for the extracted wires where a level sets one

@@ -49,19 +49,24 @@ if {[info exists block_output_reach]} {
   puts "place: $count block outputs buffered at their pins"
 }
 
-# Slew, capacitance and fanout, then setup
+# Slew, capacitance and fanout, then setup. Where a level limits fanout,
+# setup repair keeps the buffers: in run L, buffer removal after the tree
+# and at global route took out two fanout buffers of 64 loads each and
+# hung 133 loads on one BUFx24, 331 ps of slew at SS after routing.
+set setup_repair_options {}
 if {[info exists max_fanout]} {
   set_max_fanout $max_fanout [current_design]
+  lappend setup_repair_options -skip_buffer_removal
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 detailed_placement
 
 # Legalization can move a repair buffer that stood over a macro far from
 # its net, so a second round repairs what that broke
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 detailed_placement
 optimize_mirroring
 global_connect
