@@ -221,7 +221,10 @@ register needs about 0.1 x L + 8 ps of hold delay at a latency L. The first
 routed top had 1,050 ps of latency and needed 113 ps at every input; the
 target is about 450 ps at SS. The slew repair adds about one stage to most
 branches, and the registers of run G are clocked 482 to 543 ps after the
-root at SS (the tile counter, one buffer later on purpose, up to 568 ps).
+root at SS. The tile counter's registers are clocked with the rest of
+their group. A delay buffer that clocked them later in earlier runs put
+them 47.0 ps after the mean port-register arrival at SS in run L, over
+the 46.9 ps limit, while their setup slack from ``px_tready`` was 117 ps.
 
 Resets
 ~~~~~~

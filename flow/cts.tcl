@@ -717,10 +717,6 @@ if {[llength $balanced_clocks]} {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
-# Registers that a level clocks late on purpose
-if {[info exists late_registers]} {
-  delay_register_clocks $block $late_registers $balance_buffer late
-}
 if {[info exists clock_slew_target]} {
   repair_clock_slew $block $root_nets $clock_slew_target $clock_slew_rounds
 }

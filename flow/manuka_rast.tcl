@@ -146,11 +146,6 @@ set clock_slew_target 40
 set clock_slew_rounds 8
 # and no clock net longer than this from its driver to a load (um)
 set clock_slew_length 60
-# The tile counter's increment follows px_tready, which arrives 470 ps
-# into the cycle, through the counter's carry logic (33 ps short at
-# global route): its registers are clocked one buffer late, within the
-# port-skew limit
-set late_registers {{count\\\[*\\\]_reg}}
 # Long-wire repair before the arrivals are read, and legalization before
 # each measurement (run C)
 set balance_repair_first 1
