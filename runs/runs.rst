@@ -275,3 +275,25 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - --
      - 66%
+   * - :doc:`clean_build_l`, run L
+     - tile_renderer
+     - GDS, full sign-off (SIGNOFF PASS, release bars pass)
+     - +25.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,642
+     - 54.8%
+   * - :doc:`clean_build_l`, run L
+     - manuka_rast
+     - GDS, full sign-off (FAIL: 48 slew pins on one net, port skew 47.0 ps)
+     - +8.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 39,268 synthesized
+     - 7,107 own cells
+     - 65.6%
