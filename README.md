@@ -9,106 +9,107 @@ to back in two pixel lanes. Pixels leave on a 64-bit AXI4-Stream. The top
 `manuka_rast` also carries the feature extractor's 512-bit bus from west to
 east and holds the AXI4-Lite configuration registers.
 
-![partition after routing: signal and clock wires on M3 to M6](runs/tile_renderer_final_route.png)
+![top run L after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_l_route.png)
 
-The design is **not signed off**: one pin of the top is over the slew
-limit (below). The RTL was frozen at commit a73c9c9; later changes carry
+The design is **not signed off**, and release 1.0 has not been made. The
+partition passes sign-off and its release bars; the top missed two items
+in the last clean build by small margins, both fixed in the flow since and
+being rebuilt. The RTL was frozen at commit a73c9c9; later changes carry
 their reason from a report: the top's synthesis keeps every RTL register
 (a flow change, 4667a2f), and the dispatcher keeps the tile counter's and
 the tiles-in-flight count's next values as nets so that `px_tready` only
 selects (bc1c7fb, 2acd9af).
 
-Run J (record `runs/clean_build_j.rst`) is the first `make signoff` of
-both levels from an empty build folder, with the top built on the
-partition of the same run. It ran in a clean clone beside this checkout,
-so that sign-off compared the locked limits, on the flow of commit 8230ca2
-(the clone started at 1a34c58; later commits changed only the ECO stage,
-documents, proofs and the pending list, and make redid the ECO stage).
+Run L (record `runs/clean_build_l.rst`) is `make signoff` of commit
+3897122 from an empty build folder, in a clean clone next to the locked
+limits, with the top built on the partition of the same run. It ran
+without a stop.
 
 - Partition `tile_renderer`: **SIGNOFF PASS**, 28 checks, `--record`, lock
-  compared (setup +22.3 ps, hold +7.6 ps, IR 0.24%, DRC 0).
-- Top `manuka_rast`: **SIGNOFF OPEN**, where the only item left is
-  electrical: one pin, `_50097_/B`, reads 326.6 ps of slew at SS against
-  0.32 ns. It is the load of the partition output `u_tile3/px_tdata[24]`,
-  105 um away, which no threshold swap reaches. Setup and hold pass in
-  every mode at SS and FF (60 of 60 items), as do LVS, IR, clocks, bench,
-  equivalence, crossings and routing (table below).
-- Own checks on run J's databases with sign-off's parasitics all pass:
-  flat timing (setup +17.9 ps, hold +3.4 ps), clock slew on every tree pin
-  at both levels (top 54.6 ps at SS), scan shift through every chain,
-  MBIST on all 28 SRAMs, the four-state run, the power ratios (8.4% idle,
-  31.8% one partition) and the layout targets.
+  compared (setup +25.1 ps, hold +7.1 ps, IR 0.24%, DRC 0), and the
+  release bars (`--release`) pass on the same build, 29 checks with the
+  recorded figures compared.
+- Top `manuka_rast`: **SIGNOFF FAIL**, 27 of 29 checks passed. Electrical
+  failed on 48 pins of one net (0.371 ns of slew at FF against 0.32),
+  the OR2 loads of a BUFx24 that drove 133 of them after setup repair had
+  removed two fanout buffers. Clocks failed on port skew, 46.995 ps at SS
+  against 46.9, on the tile counter's registers behind a delay buffer
+  they no longer needed. Setup (+8.8 ps), hold (+6.7 ps), LVS, DRC, IR,
+  bench, equivalence, mutants and the rest pass.
+- The fixes: setup repair keeps its buffers where a level limits fanout
+  (055f79c; in run M the net keeps 7 loads after the tree), and the tile
+  counter is clocked with its group (414719f). Clean build N of commit
+  414719f was started with both and had not finished when this was
+  written.
 
-The top's tree is the designed distribution of runs D to J: each test
+Run K (`runs/top_output_buffers_k.rst`), the top on run J's partition
+with the buffers at partition outputs, passed sign-off's slack,
+electrical and clocks checks (setup +13.9 ps, hold +0.8 ps) and was not
+signed off in full.
+
+The top's tree is the designed distribution of runs D to L: each test
 clock mux fixed at its pin with its own buffer, a BUFx16f trunk to the
 partitions' clock pins, balancing against the partitions' internal
 latency with its delay ahead of each group's driver, and a slew repair
 that sizes and splits clock nets over 40 ps at SS or over 60 um long. The
 feed-through is spread over bands at its pins, the M8 and M9 mesh is
-denser than stock, placement repairs fanout over 64, global route repairs
-slew again after setup repair, and an ECO stage swaps thresholds on the
-routed database (374 swaps in run J, no wire changed).
+denser than stock, placement repairs fanout over 64 and buffers partition
+outputs whose nets reach over 60 um, global route repairs slew again
+after setup repair, and an ECO stage swaps thresholds on the routed
+database (681 swaps in run L, no wire changed).
 
-![top run J after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_j_route.png)
+![partition after routing: signal and clock wires on M3 to M6](runs/tile_renderer_final_route.png)
 
 The table names the run behind each figure.
 
 ## Targets and results
 
-Figures come from run J (`runs/clean_build_j.rst`): both levels' sign-off
-with `--record` in the clean clone (rows in `runs/signoff.csv`), and the
-own checks on the same databases with sign-off's parasitics. Earlier runs'
+Sign-off figures come from run L (`runs/clean_build_l.rst`): both levels'
+sign-off with `--record` in the clean clone (rows in `runs/signoff.csv`).
+The own checks' figures are run J's (`runs/clean_build_j.rst`), on its
+databases with sign-off's parasitics, until run L's finish. Earlier runs'
 figures follow where they help to compare.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
-| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | run J |
+| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | run L |
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; seven of the last eight survivors have equivalence proofs (`tests/formal`) | run J |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run J; `signoff --only coverage` in CI |
+| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; every survivor of both levels has an equivalence proof or a test (`runs/mutant_survivors.rst`) | run L |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run L; `signoff --only coverage` in CI |
 | no unknown control output after reset | none | -- | none (pass) | run J, `tests/xcheck/run.sh` |
-| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run J |
+| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run L |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
-| utilization | 54% (partition) | 54.8% | 65.5% with the partitions | run J |
-| setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps | +21.9 ps (SS, func and mbist) / +1.2 ps (shift, FF); every mode passes at SS, TT and FF (run G: -5.85 ps setup) | run J |
+| utilization | 54% (partition) | 54.8% | 65.6% with the partitions | run L |
+| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | +8.8 ps (SS, func and mbist) / +6.7 ps (shift, FF); every mode passes at SS, TT and FF | run L |
 | flat timing across the hierarchy | 0 | -- | setup +17.9 ps at SS (func, mbist), hold +3.4 ps (shift, FF): pass (run G: -26.6 ps setup) | run J, `checks/flat_timing.tcl` |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps (third pass) | 493.1 ps, 90.0 ps, port skew 44.5 ps (pass) | run J |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off, third pass) | sign-off 43.0 ps at TT; own check 54.6 ps at SS on all 9,172 tree pins, every mode (pass; run G 65.5 ps) | run J; `checks/clock_slew.py` |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 488.3 ps, 100.8 ps, port skew **47.0 ps (fail**, tile counter; run J 44.5) | run L |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off) | sign-off 47.9 ps at TT (run L); own check 54.6 ps at SS on all 9,172 tree pins, every mode (pass, run J; run G 65.5 ps) | run L; run J, `checks/clock_slew.py` |
+| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | **fail**: 48 pins of one net, 0.371 ns at FF (run J: 1 pin) | run L |
 | scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops) | run J, `checks/scan_shift.py` |
 | MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles); the bench's BIST run also flags a fault in each of the 28 SRAMs | run J, `checks/mbist_netlist.py` |
 | SLVT share | at most 32% | 0.1% | 0.7% (0.3% over both levels) | run J, `checks/targets.py` |
 | layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run J, `checks/targets.py` |
-| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run J |
-| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run J |
-| power | -- | 38.75 mW on the workload | 186.87 mW on the workload (macros 173.41 mW, estimates) | run J |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | **SIGNOFF OPEN**: 28 passed, open electrical (one pin at 326.6 ps of slew at SS, then listed in `signoff/pending`; the list is now empty, so the same miss would read SIGNOFF FAIL) | run J |
+| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run L |
+| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run L |
+| power | -- | 38.75 mW on the workload | 186.84 mW on the workload (macros 173.40 mW, estimates) | run L |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks), release bars pass (29 checks) | **SIGNOFF FAIL**: 27 of 29 passed, failed electrical and clocks (rows in `signoff/pending`) | run L |
 | idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.34 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run J, `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
 ## Open items
 
-- Top electrical (run J): one pin over the slew limit at SS, `_50097_/B`
-  at 326.6 ps. Its driver is the partition output `u_tile3/px_tdata[24]`
-  (206 ps at the pin), 105 um from the dispatcher's AND2, and global
-  route's slew repair left the net unbuffered. The fix is a buffer at
-  such partition outputs in the top's placement (eaa50fd). Run K builds
-  it on run J's partition, and run L, a clean `make signoff` of commit
-  3897122, builds both levels with it. `signoff/pending` was emptied for
-  run L, so a top that still misses electrical will read SIGNOFF FAIL.
-- Release 1.0 (`make release`) waits for that item.
-- Run J's `make signoff` ran every own check: all passed except MBIST,
-  whose simulation build collided with the power check's under `make -j3`
-  (fixed in ce94e25); MBIST passed on the same netlists when run alone.
-  Its hand-off views had not been written when this was committed, so the
-  views in the integration notes are run G's.
-- Run K (not recorded yet) rebuilds the top from run J's placement with
-  the partition-output buffers of eaa50fd: 335 buffers, 462 hold buffers
-  after the tree (run J 1,798), and -16.3 ps of setup at SS at global
-  route on `ftw_ready_reg` into the east feed-through, before the ECO.
-- Mutants: the top's survivor 14 has neither a test nor a proof; three of
-  the seven proofs rest on contracts read from the RTL and not proved
+- Top electrical and clocks (run L, above). Both fixes are in the flow
+  (055f79c, 414719f) and clean build N builds them; neither is signed off.
+- Release 1.0 (`make release`) waits for the top. The partition's release
+  bars pass on run L.
+- Run L's own checks and views were running when this was written; the
+  own-check figures above are run J's.
+- Mutants: every survivor of both levels now has a test or an equivalence
+  proof. Four of the eight proofs rest on contracts read from the RTL and
+  not proved, and the proof of top survivor 14 holds only where
+  `mbist_en` rises during reset, which the interface does not ask for
   (`runs/mutant_survivors.rst`).
-- The partition's latency (271 ps of the top's 493 ps) was not reduced.
+- The partition's latency (271 ps of the top's 488 ps) was not reduced.
 
 ## Layout of the repository
 
