@@ -306,30 +306,30 @@ The chain count and the BIST length follow from the RTL and stand.
      - 272 to 336
      - run G shift models, top registers only
    * - mean arrival of the ``clk`` port registers (ps)
-     - 473.2
-     - 355.4
-     - 287.5
-     - run J sign-off (run G: 470.5, 353.3, 285.3)
+     - 468.4
+     - 351.7
+     - 284.4
+     - run L sign-off (run J: 473.2, 355.4, 287.5)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 476.0
-     - 357.6
-     - 288.1
-     - run J sign-off (run G: 461.1, 344.3, 275.5)
+     - 471.5
+     - 352.3
+     - 282.4
+     - run L sign-off (run J: 476.0, 357.6, 288.1)
    * - port skew, worst corner, limit 46.9 ps (ps)
+     - 47.0
      - --
      - --
-     - 44.5
-     - run J sign-off, worst corner, passes (run G: 45.0 at FF)
+     - run L sign-off, fails on the tile counter's delayed registers, since removed (run J: 44.5 at FF, passes)
    * - worst setup slack in func (ps)
-     - +21.9
-     - +105.7
-     - +153.4
-     - run J sign-off, passes (run G: -5.9 at SS)
+     - +8.8
+     - +92.5
+     - +142.6
+     - run L sign-off, passes (run J: +21.9 at SS)
    * - worst hold slack in func / in shift (ps)
-     - +11.5 / +11.5
-     - +15.4 / +13.9
-     - +3.9 / +1.2
-     - run J sign-off, passes (run G: +2.3 / +1.2 at FF)
+     - +24.6 / +24.6
+     - +17.3 / +17.3
+     - +6.8 / +6.7
+     - run L sign-off, passes (run J: +3.9 / +1.2 at FF)
    * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
      - 328.0
      - 380.6
@@ -352,9 +352,9 @@ The chain count and the BIST length follow from the RTL and stand.
      - run A timing models, without derates, superseded
    * - power at full load, all cells and SRAMs (mW)
      - --
-     - 186.87
+     - 186.84
      - --
-     - run J sign-off, estimate (SRAM power)
+     - run L sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
      - 70.35 / 22.39 / 5.88
@@ -379,12 +379,12 @@ The chain count and the BIST length follow from the RTL and stand.
      - --
      - 1.30%
      - --
-     - run J sign-off, estimate (SRAM power)
+     - run L sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%
      - --
-     - run J partition sign-off, estimate
+     - run L partition sign-off, estimate
    * - scan chains and flops per chain
      - 84 chains, 256 to 341
      - --
@@ -404,10 +404,12 @@ power figures are at the typical corner.
 Open items
 ----------
 
-- The top is not signed off. Run J's sign-off leaves one item open:
-  electrical, with one pin (``_50097_/B``, the load of the partition
-  output ``u_tile3/px_tdata[24]`` 105 um away) at 326.6 ps of slew at SS
-  against 0.32 ns. Every timing check passes in every mode and corner.
+- The top is not signed off. Run L's sign-off failed on two items:
+  electrical, with 48 pins of one net at up to 0.371 ns of slew at FF
+  against 0.32 ns, and port skew, 47.0 ps at SS against 46.9 ps on the
+  tile counter's registers. Both causes are removed in the flow, and the
+  rebuilt block is not signed off yet. Every timing check passes in every
+  mode and corner.
 - The insertion delays and power-check figures are run G's, since run J's
   views and power check had not been written when this table was renewed.
   Run J has the same tree settings, and its sign-off arrivals lie within
