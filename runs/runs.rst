@@ -297,3 +297,14 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - 7,107 own cells
      - 65.6%
+   * - :doc:`fanout_buffers_m`, run M
+     - manuka_rast
+     - final database; sign-off's slack and electrical pass
+     - +10.8 (flow, after ECO)
+     - 0
+     - +6.3 (flow)
+     - 0
+     - 0
+     - 39,268 synthesized
+     - --
+     - 66%

@@ -64,10 +64,9 @@ The table names the run behind each figure.
 
 ## Targets and results
 
-Sign-off figures come from run L (`runs/clean_build_l.rst`): both levels'
-sign-off with `--record` in the clean clone (rows in `runs/signoff.csv`).
-The own checks' figures are run J's (`runs/clean_build_j.rst`), on its
-databases with sign-off's parasitics, until run L's finish. Earlier runs'
+Figures come from run L (`runs/clean_build_l.rst`): both levels' sign-off
+with `--record` in the clean clone (rows in `runs/signoff.csv`), and the
+own checks on the same databases with sign-off's parasitics. Earlier runs'
 figures follow where they help to compare.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
@@ -76,24 +75,24 @@ figures follow where they help to compare.
 | throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
 | mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; every survivor of both levels has an equivalence proof or a test (`runs/mutant_survivors.rst`) | run L |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run L; `signoff --only coverage` in CI |
-| no unknown control output after reset | none | -- | none (pass) | run J, `tests/xcheck/run.sh` |
+| no unknown control output after reset | none | -- | none (pass) | run L, `tests/xcheck/run.sh` |
 | cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run L |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
 | utilization | 54% (partition) | 54.8% | 65.6% with the partitions | run L |
 | setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | +8.8 ps (SS, func and mbist) / +6.7 ps (shift, FF); every mode passes at SS, TT and FF | run L |
-| flat timing across the hierarchy | 0 | -- | setup +17.9 ps at SS (func, mbist), hold +3.4 ps (shift, FF): pass (run G: -26.6 ps setup) | run J, `checks/flat_timing.tcl` |
+| flat timing across the hierarchy | 0 | -- | setup +7.5 ps at SS (func, mbist), hold +4.6 ps (shift, FF): pass (run J: +17.9 / +3.4 ps) | run L, `checks/flat_timing.tcl` |
 | clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 488.3 ps, 100.8 ps, port skew **47.0 ps (fail**, tile counter; run J 44.5) | run L |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off) | sign-off 47.9 ps at TT (run L); own check 54.6 ps at SS on all 9,172 tree pins, every mode (pass, run J; run G 65.5 ps) | run L; run J, `checks/clock_slew.py` |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); own check 47.1 ps at SS (pass) | sign-off 47.9 ps at TT; own check 52.1 ps at SS on every tree pin, every mode (pass; run J 54.6 ps) | run L, `checks/clock_slew.py` |
 | slew, capacitance, fanout | Liberty's and 0.32 ns | pass | **fail**: 48 pins of one net, 0.371 ns at FF (run J: 1 pin) | run L |
-| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops) | run J, `checks/scan_shift.py` |
-| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles); the bench's BIST run also flags a fault in each of the 28 SRAMs | run J, `checks/mbist_netlist.py` |
-| SLVT share | at most 32% | 0.1% | 0.7% (0.3% over both levels) | run J, `checks/targets.py` |
-| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run J, `checks/targets.py` |
+| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops) | run L, `checks/scan_shift.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles); the bench's BIST run also flags a fault in each of the 28 SRAMs | run L, `checks/mbist_netlist.py` |
+| SLVT share | at most 32% | 0.1% | 1.4% (0.5% over both levels) | run L, `checks/targets.py` |
+| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run L, `checks/targets.py` |
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run L |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run L |
 | power | -- | 38.75 mW on the workload | 186.84 mW on the workload (macros 173.40 mW, estimates) | run L |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks), release bars pass (29 checks) | **SIGNOFF FAIL**: 27 of 29 passed, failed electrical and clocks (rows in `signoff/pending`) | run L |
-| idle and one-partition power ratios | 15% and 40% | -- | 8.4% and 31.8% of 70.34 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run J, `checks/power.py` |
+| idle and one-partition power ratios | 15% and 40% | -- | 8.3% and 31.7% of 70.30 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run L, `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
 
 ## Open items
@@ -102,8 +101,17 @@ figures follow where they help to compare.
   (055f79c, 414719f) and clean build N builds them; neither is signed off.
 - Release 1.0 (`make release`) waits for the top. The partition's release
   bars pass on run L.
-- Run L's own checks and views were running when this was written; the
-  own-check figures above are run J's.
+- Every own check passed on run L: flat timing, clock slew at both
+  levels, scan shift, MBIST, the four-state run, power ratios and layout
+  targets. Flat timing, clock slew and the four-state run were started
+  beside `make signoff`'s power check with the same make targets, so that
+  they finished before this landing, and `make signoff` ran them again
+  after it. Its hand-off views had not finished their check when this was
+  written, so the views' figures in the integration notes are still run
+  G's.
+- Run M (`runs/fanout_buffers_m.rst`), run L's placement rebuilt with the
+  fanout fix, passes sign-off's slack and electrical checks (no slew pin)
+  with only the now obsolete pending row failing.
 - Mutants: every survivor of both levels now has a test or an equivalence
   proof. Four of the eight proofs rest on contracts read from the RTL and
   not proved, and the proof of top survivor 14 holds only where
