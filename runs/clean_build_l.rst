@@ -82,9 +82,26 @@ clocked with their group.
 Own checks and views
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` then ran the own checks and the views on run L's
-databases; their results are given in the README where they finished
-before this record was written.
+``make signoff`` then ran the own checks one at a time on run L's
+databases with sign-off's parasitics. Flat timing, clock slew and the
+four-state run were also started beside its power check with the same
+make targets (``make checks-timing checks-slew checks-xcheck``), so that
+their results were in before the landing, and the top's timing models
+and constraints were built beside it in the same way. Every check
+passed::
+
+  targets: manuka_rast 52117 cells, LVT 44962, RVT 6437, SLVT 718 (1.4%, limit 32%)
+  scan_shift: manuka_rast, 84 chains, 23635 scan flops ... PASS
+  mbist_netlist: mbist_done after 5126 cycles ... PASS
+  power: idle / full load 0.083 (limit 0.15)
+  power: one_partition / full load 0.317 (limit 0.40)
+  func   slow           7.5            0.0         24.6            0.0          0   (flat timing, setup and hold in ps)
+  shift  fast        4717.9            0.0          4.6            0.0          0
+  clock_slew: manuka_rast PASS (worst 52.1 ps at SS, tile_reset_n[1]_reg/CLK)
+  XCHECK PASS
+
+The hand-off views' check had not finished when this record was
+written.
 
 ======================================  ==============  ==============
 Top, sign-off                           Run J           Run L
