@@ -39,8 +39,8 @@ without a stop.
 - The fixes: setup repair keeps its buffers where a level limits fanout
   (055f79c; in run M the net keeps 7 loads after the tree), and the tile
   counter is clocked with its group (414719f). Clean build N of commit
-  414719f was started with both and had not finished when this was
-  written.
+  414719f was started with both; when this was written its partition was
+  routed and in sign-off, and its top was in the tree stage.
 
 Run K (`runs/top_output_buffers_k.rst`), the top on run J's partition
 with the buffers at partition outputs, passed sign-off's slack,
