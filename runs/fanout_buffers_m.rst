@@ -35,14 +35,22 @@ routing ended with no violation, and it ran beside the clean build N's
 partition, hence the longer time.
 
 Sign-off's ``slack``, ``electrical`` and ``clocks`` checks alone ran on
-run M's final database. Slack passed (60 of 60 items). Electrical passed
-all 19 items of slew, capacitance and fanout in every mode and corner, and
-failed only on its pending row, which sign-off rejects once nothing fails
-under it::
+run M's final database (4 jobs). Slack passed (60 of 60 items, setup
++10.8 ps, hold +5.1 ps). Electrical passed all 19 items of slew,
+capacitance and fanout in every mode and corner, and clocks all 21 of its
+items, port skew included. Each of the two failed only on its pending
+row, which sign-off rejects once nothing fails under it::
 
   FAIL  electrical   19 of 20 items passed, 455 s
         fail pending/*: nothing fails under the pending row manuka_rast:electrical: remove the row
   PASS  slack        60 of 60 items passed, 457 s
+  FAIL  clocks       21 of 22 items passed, 1900 s
+        fail pending/*: nothing fails under the pending row manuka_rast:clocks: remove the row
+  figures: period_ns=0.938 setup_slack_ns=0.010835 hold_slack_ns=0.005143
+
+Port skew passed here with the tile counter's delay buffer still in
+place, so run L's 47.0 ps was a draw of that placement's tree; the buffer
+is gone in the current flow all the same.
 
 The other checks were not run on run M. The clean build N builds both
 fixes from an empty folder.

@@ -299,10 +299,10 @@ routing, so they are not measured yet.
      - 65.6%
    * - :doc:`fanout_buffers_m`, run M
      - manuka_rast
-     - final database; sign-off's slack and electrical pass
-     - +10.8 (flow, after ECO)
+     - final database; sign-off's slack, electrical and clocks pass
+     - +10.8 (sign-off)
      - 0
-     - +6.3 (flow)
+     - +5.1 (sign-off)
      - 0
      - 0
      - 39,268 synthesized

@@ -110,8 +110,9 @@ figures follow where they help to compare.
   written, so the views' figures in the integration notes are still run
   G's.
 - Run M (`runs/fanout_buffers_m.rst`), run L's placement rebuilt with the
-  fanout fix, passes sign-off's slack and electrical checks (no slew pin)
-  with only the now obsolete pending row failing.
+  fanout fix, passes sign-off's slack, electrical and clocks checks (no
+  slew pin, setup +10.8 ps, hold +5.1 ps), each failing only on its now
+  obsolete pending row. Its other checks were not run.
 - Mutants: every survivor of both levels now has a test or an equivalence
   proof. Four of the eight proofs rest on contracts read from the RTL and
   not proved, and the proof of top survivor 14 holds only where
