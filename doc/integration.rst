@@ -291,20 +291,20 @@ The chain count and the BIST length follow from the RTL and stand.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 422 to 529
-     - 320 to 393
-     - 261 to 325
-     - run G timing models (run E: 368 to 464 at SS)
+     - 417 to 529
+     - 315 to 392
+     - 256 to 314
+     - run L timing models (run G: 422 to 529 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 448 to 466
-     - 334 to 349
-     - 268 to 279
-     - run G timing models (run E: 396 to 421 at SS)
+     - 454 to 480
+     - 338 to 360
+     - 270 to 290
+     - run L timing models (run G: 448 to 466 at SS)
    * - ``scan_clk`` insertion delay in shift, earliest to latest (ps)
-     - 441 to 550
-     - 334 to 408
-     - 272 to 336
-     - run G shift models, top registers only
+     - 436 to 550
+     - 329 to 407
+     - 267 to 325
+     - run L shift models, top registers only (run G: 441 to 550 at SS)
    * - mean arrival of the ``clk`` port registers (ps)
      - 468.4
      - 351.7
@@ -410,10 +410,9 @@ Open items
   tile counter's registers. Both causes are removed in the flow, and the
   rebuilt block is not signed off yet. Every timing check passes in every
   mode and corner.
-- The insertion delays and power-check figures are run G's, since run J's
-  views and power check had not been written when this table was renewed.
-  Run J has the same tree settings, and its sign-off arrivals lie within
-  15 ps of run G's.
+- The power-check rows are run G's. Run L's power check gave 70.30 mW of
+  standard-cell power at full load, 8.3% of it idle and 31.7% with one
+  partition rendering, against run G's 70.35 mW, 8.4% and 31.8%.
 - The timing models are not checked against the netlist below 8 fF on the
   outputs, where the timer's result was not stable, and the shift models
   have no check of their own.
