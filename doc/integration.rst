@@ -357,24 +357,24 @@ The chain count and the BIST length follow from the RTL and stand.
      - run L sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
-     - 70.35 / 22.39 / 5.88
+     - 70.30 / 22.32 / 5.82
      - --
-     - run G power check
+     - run L power check
    * - one partition and idle against full load, limits 40% and 15%
      - --
-     - 31.8% / 8.4%
+     - 31.7% / 8.3%
      - --
-     - run G power check, passes
+     - run L power check, passes
    * - SRAM power at full load / one partition / idle (mW)
      - --
      - 84.0 / 32.3 / 3.6
      - --
-     - run G power check, estimate
+     - run L power check, estimate
    * - feed-through, no traffic / full traffic (mW)
      - --
-     - 4.08 / 13.59
+     - 4.02 / 13.41
      - --
-     - run G power check
+     - run L power check
    * - static IR drop, limit 2.1% (top share)
      - --
      - 1.30%
@@ -410,9 +410,6 @@ Open items
   tile counter's registers. Both causes are removed in the flow, and the
   rebuilt block is not signed off yet. Every timing check passes in every
   mode and corner.
-- The power-check rows are run G's. Run L's power check gave 70.30 mW of
-  standard-cell power at full load, 8.3% of it idle and 31.7% with one
-  partition rendering, against run G's 70.35 mW, 8.4% and 31.8%.
 - The timing models are not checked against the netlist below 8 fF on the
   outputs, where the timer's result was not stable, and the shift models
   have no check of their own.

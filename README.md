@@ -106,9 +106,10 @@ figures follow where they help to compare.
   targets. Flat timing, clock slew and the four-state run were started
   beside `make signoff`'s power check with the same make targets, so that
   they finished before this landing, and `make signoff` ran them again
-  after it. Its hand-off views had not finished their check when this was
-  written, so the views' figures in the integration notes are still run
-  G's.
+  after it. The integration notes take their insertion delays from run
+  L's timing models and their power figures from run L's power check;
+  the views' own check (`make check-views`) had not finished on run L when
+  this was written (run G: pass).
 - Run M (`runs/fanout_buffers_m.rst`), run L's placement rebuilt with the
   fanout fix, passes sign-off's slack, electrical and clocks checks (no
   slew pin, setup +10.8 ps, hold +5.1 ps), each failing only on its now
