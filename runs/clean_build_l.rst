@@ -100,8 +100,15 @@ passed::
   clock_slew: manuka_rast PASS (worst 52.1 ps at SS, tile_reset_n[1]_reg/CLK)
   XCHECK PASS
 
-The hand-off views' check had not finished when this record was
-written.
+``make signoff`` then wrote the hand-off views of both levels and checked
+the top's timing models against its routed netlist, which passed::
+
+  liberty_check: ss PASS, 80 arcs within 1% or 2 ps
+  liberty_check: tt PASS, 80 arcs within 1% or 2 ps
+  liberty_check: ff PASS, 80 arcs within 1% or 2 ps
+
+The whole run took 5 h 57 min (``real 357m27s``) and ended with exit
+status 1, from the top's sign-off alone.
 
 ======================================  ==============  ==============
 Top, sign-off                           Run J           Run L

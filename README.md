@@ -93,7 +93,7 @@ figures follow where they help to compare.
 | power | -- | 38.75 mW on the workload | 186.84 mW on the workload (macros 173.40 mW, estimates) | run L |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks), release bars pass (29 checks) | **SIGNOFF FAIL**: 27 of 29 passed, failed electrical and clocks (rows in `signoff/pending`) | run L |
 | idle and one-partition power ratios | 15% and 40% | -- | 8.3% and 31.7% of 70.30 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run L, `checks/power.py` |
-| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF (run G) | `make check-views` |
+| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF | run L, `make check-views` |
 
 ## Open items
 
@@ -107,9 +107,10 @@ figures follow where they help to compare.
   beside `make signoff`'s power check with the same make targets, so that
   they finished before this landing, and `make signoff` ran them again
   after it. The integration notes take their insertion delays from run
-  L's timing models and their power figures from run L's power check;
-  the views' own check (`make check-views`) had not finished on run L when
-  this was written (run G: pass).
+  L's timing models and their power figures from run L's power check,
+  and the views' own check passed on run L (80 arcs at each corner).
+  `make signoff` took 5 h 57 min and ended with exit status 1, from the
+  top's sign-off alone.
 - Run M (`runs/fanout_buffers_m.rst`), run L's placement rebuilt with the
   fanout fix, passes sign-off's slack, electrical and clocks checks (no
   slew pin, setup +10.8 ps, hold +5.1 ps), each failing only on its now
