@@ -39,8 +39,11 @@ without a stop.
 - The fixes: setup repair keeps its buffers where a level limits fanout
   (055f79c; in run M the net keeps 7 loads after the tree), and the tile
   counter is clocked with its group (414719f). Clean build N of commit
-  414719f was started with both; when this was written its partition was
-  routed and in sign-off, and its top was in the tree stage.
+  414719f was started with both. Its partition came out identical to run
+  L's and passed sign-off (28 checks, `--record`). Its top was routed,
+  and the ECO stage took setup from -62.7 to +13.9 ps with 1,239 swaps and
+  left no pin over the slew limit in the flow's read; its sign-off had
+  just started when this session stopped, so N's top is not signed off.
 
 Run K (`runs/top_output_buffers_k.rst`), the top on run J's partition
 with the buffers at partition outputs, passed sign-off's slack,
