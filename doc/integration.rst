@@ -10,19 +10,19 @@ the Manuka-RAST interface document, and the design in the Manuka-RAST
 specification. This document gives what the chip needs to place, clock,
 supply, time and test the block.
 
-The top is being implemented again with a new clock distribution. The
-figures measured so far come from its first routed run (run A), which holds
-the partition of its second pass, and they stand in one table at the end
-of this document with the run that made each. Where the new clock
-distribution changes a figure, the table marks run A's figure as
-superseded.
+The figures come from run N, the clean build of both levels that is
+release 1.0 and passed sign-off at both levels, and they stand in one
+table at the end of this document with the run that made each. Run A, the
+first routed run with the old clock distribution, is quoted where it
+helps to compare.
 
 Pins
 ----
 
 Every signal pin is on the block's edge. The abstract (below, under Views)
 gives each pin's shape, and the table gives the edges and layers. The x
-and y spans are those of run G.
+and y spans are those of run G; run N's abstract has the same edges and
+layers, and its pin centres lie within 0.1 um of these spans.
 
 ======  ======  ============================================  ===================
 Edge    Layer   Pins                                          Span (run G)
@@ -124,7 +124,12 @@ of their own. ``ftw_ready`` and ``fte_valid`` are register outputs, and
 In run A every bit's three registers stood at the east end of the block,
 so the west inputs crossed the die before their first register and missed
 the west budget (table of figures). The new implementation places the west
-stage at the west pins and the east stage at the east pins.
+stage at the west pins and the east stage at the east pins, and in run N
+every share of the cycle meets its budget at every corner; the least
+margin is the block's share to ``ftw_ready`` at SS, 505.5 of 563 ps. ``make check-views`` reads these shares from the top's
+functional models (``checks/feed_shares.py``), with the mean port-register
+arrival from sign-off, and fails where one misses; a model with one
+``ftw_data`` setup arc raised to 150 ps failed it (319.6 ps against 375).
 
 Reset
 -----
@@ -160,7 +165,7 @@ workload with all four partitions on dense bands, which sign-off also uses
 for power and IR drop. The standard-cell figures are those of the
 project's power check. The SRAMs have typical-only views and estimated
 power, so every figure that includes them is an estimate. The figures of
-run A are in the table of figures.
+run N are in the table of figures.
 
 The feed-through's registers are never gated, so their clock power counts
 in every workload. Its power at full traffic is given on its own, for the
@@ -265,7 +270,7 @@ every interface, the clock-to-output delay of nine outputs at 11.52 and
 23.04 fF, and the earliest and latest insertion delay of ``clk`` and
 ``ctl_clk``. It fails on a difference over 1% or 2 ps. On run A every arc
 at SS, TT and FF agreed within 0.4 ps, and a model with one setup arc
-moved by 10 ps failed. Under about 8 fF the timer's delay on the output
+moved by 10 ps failed; on run N every arc agreed within 0.1 ps. Under about 8 fF the timer's delay on the output
 port nets changed with the order in which loads were set, by up to 21 ps,
 so the check reads the models at the block's own port load and above. The
 netlist's insertion delays count the partitions' own trees from their
@@ -276,10 +281,9 @@ where a partition's registers would come first or last.
 Figures
 -------
 
-Every figure below is from run A of the top (with the partition of its
-second pass) unless the run column says otherwise. The re-implementation
-with the new clock distribution supersedes every layout figure of run A.
-The chain count and the BIST length follow from the RTL and stand.
+Every figure below is from run N, release 1.0, with the run's part named
+in the last column; run A's or run L's figure follows in brackets where it
+helps to compare.
 
 .. list-table::
    :header-rows: 1
@@ -291,125 +295,124 @@ The chain count and the BIST length follow from the RTL and stand.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 417 to 529
-     - 315 to 392
-     - 256 to 314
-     - run L timing models (run G: 422 to 529 at SS)
+     - 415 to 502
+     - 314 to 383
+     - 256 to 321
+     - run N timing models (run L: 417 to 529 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 454 to 480
-     - 338 to 360
-     - 270 to 290
-     - run L timing models (run G: 448 to 466 at SS)
+     - 455 to 478
+     - 340 to 358
+     - 272 to 288
+     - run N timing models (run L: 454 to 480 at SS)
    * - ``scan_clk`` insertion delay in shift, earliest to latest (ps)
-     - 436 to 550
-     - 329 to 407
-     - 267 to 325
-     - run L shift models, top registers only (run G: 441 to 550 at SS)
+     - 434 to 522
+     - 328 to 398
+     - 266 to 332
+     - run N shift models, top registers only (run L: 436 to 550 at SS)
    * - mean arrival of the ``clk`` port registers (ps)
-     - 468.4
-     - 351.7
-     - 284.4
-     - run L sign-off (run J: 473.2, 355.4, 287.5)
+     - 465.1
+     - 348.9
+     - 282.1
+     - run N sign-off (run L: 468.4, 351.7, 284.4)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 471.5
-     - 352.3
-     - 282.4
-     - run L sign-off (run J: 476.0, 357.6, 288.1)
-   * - port skew, worst corner, limit 46.9 ps (ps)
-     - 47.0
-     - --
-     - --
-     - run L sign-off, fails on the tile counter's delayed registers, since removed (run J: 44.5 at FF, passes)
+     - 470.7
+     - 351.4
+     - 281.5
+     - run N sign-off (run L: 471.5, 352.3, 282.4)
+   * - port skew of ``clk`` in func, limit 46.9 ps (ps)
+     - 36.5
+     - 31.3
+     - 35.9
+     - run N sign-off, passes (run L: 47.0 at SS on the tile counter's delayed registers, since removed)
    * - worst setup slack in func (ps)
-     - +8.8
-     - +92.5
-     - +142.6
-     - run L sign-off, passes (run J: +21.9 at SS)
+     - +13.9
+     - +95.5
+     - +141.6
+     - run N sign-off, passes (run L: +8.8 at SS)
    * - worst hold slack in func / in shift (ps)
-     - +24.6 / +24.6
-     - +17.3 / +17.3
-     - +6.8 / +6.7
-     - run L sign-off, passes (run J: +3.9 / +1.2 at FF)
+     - +24.9 / +24.9
+     - +19.3 / +18.0
+     - +7.8 / +7.1
+     - run N sign-off, passes (run L: +6.8 / +6.7 at FF)
    * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
-     - 328.0
-     - 380.6
-     - 410.4
-     - run A timing models, without derates, superseded
+     - 715.3
+     - 797.7
+     - 841.3
+     - run N timing models, without derates, passes (run A: 328.0 at SS, a miss)
    * - block's share of the cycle to ``ftw_ready``, 563 allowed (ps)
-     - 477.1
-     - 385.2
-     - 325.4
-     - run A timing models, without derates, superseded
-   * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
-     - 237.0
-     - 146.1
-     - 96.0
-     - run A timing models at 11.5 fF, without derates, superseded
-   * - east neighbour's share of the cycle to ``fte_ready``, budget 375 (ps)
+     - 505.5
      - 427.5
-     - 525.6
-     - 574.4
-     - run A timing models, without derates, superseded
+     - 381.3
+     - run N timing models at 11.5 fF, without derates, passes (run A: 477.1 at SS)
+   * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
+     - 226.7
+     - 160.3
+     - 129.9
+     - run N timing models at 11.5 fF, without derates, passes (run A: 237.0 at SS)
+   * - east neighbour's share of the cycle to ``fte_ready``, budget 375 (ps)
+     - 511.8
+     - 626.5
+     - 686.0
+     - run N timing models, without derates, passes (run A: 427.5 at SS)
    * - power at full load, all cells and SRAMs (mW)
      - --
      - 186.84
      - --
-     - run L sign-off, estimate (SRAM power)
+     - run N sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
-     - 70.30 / 22.32 / 5.82
+     - 70.30 / 22.31 / 5.83
      - --
-     - run L power check
+     - run N power check
    * - one partition and idle against full load, limits 40% and 15%
      - --
      - 31.7% / 8.3%
      - --
-     - run L power check, passes
+     - run N power check, passes
    * - SRAM power at full load / one partition / idle (mW)
      - --
      - 84.0 / 32.3 / 3.6
      - --
-     - run L power check, estimate
+     - run N power check, estimate
    * - feed-through, no traffic / full traffic (mW)
      - --
-     - 4.02 / 13.41
+     - 4.03 / 13.49
      - --
-     - run L power check
+     - run N power check
    * - static IR drop, limit 2.1% (top share)
      - --
      - 1.30%
      - --
-     - run L sign-off, estimate (SRAM power)
+     - run N sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%
      - --
-     - run L partition sign-off, estimate
+     - run N partition sign-off, estimate
    * - scan chains and flops per chain
-     - 84 chains, 256 to 341
+     - 84 chains, 256 to 361
      - --
      - --
-     - run A, the top's 20 chains hold 340 to 341
+     - run N scan-shift check of the final netlists
    * - cycles from ``mbist_en`` to ``mbist_done``
      - 5,126
      - --
      - --
-     - run A final netlist simulation
+     - run N MBIST check of the final netlists
 
 The neighbours' shares count from the mean port-register arrival and leave
 out the 5% derates and the 28 ps uncertainty, which sign-off applies, so
-the west side's 328 ps is a miss of the 375 ps budget before them. The
+run A's 328 ps on the west side was a miss of the 375 ps budget before
+them. Run N's shares all meet their budgets, by 57.5 ps at the least. The
 power figures are at the typical corner.
 
 Open items
 ----------
 
-- The top is not signed off. Run L's sign-off failed on two items:
-  electrical, with 48 pins of one net at up to 0.371 ns of slew at FF
-  against 0.32 ns, and port skew, 47.0 ps at SS against 46.9 ps on the
-  tile counter's registers. Both causes are removed in the flow, and the
-  rebuilt block is not signed off yet. Every timing check passes in every
-  mode and corner.
+- Margins: both levels passed sign-off and the release bars on run N,
+  but setup slack at the top is +13.9 ps at SS and hold +7.1 ps in shift at FF;
+  flat timing across the hierarchy leaves +12.3 ps of setup and +2.4 ps of
+  hold (shift, FF), the thinnest margin of the block.
 - The timing models are not checked against the netlist below 8 fF on the
   outputs, where the timer's result was not stable, and the shift models
   have no check of their own.

@@ -73,7 +73,8 @@ views-$(TOP): $(call level_files,$(TOP)) $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(
 	$(foreach mode,$(VIEW_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 
 # The top's functional models against the routed netlist with its
-# parasitics, one sta session a corner
+# parasitics, one sta session a corner, and the feed-through's shares of
+# the cycle at the abutment read from the same models
 LIBERTY_CHECK_OUT ?= $(BUILD)/checks/liberty
 check-views: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_func_$(corner).lib)
 	mkdir -p $(LIBERTY_CHECK_OUT)
@@ -84,5 +85,8 @@ check-views: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_func_$(corner)
 		LIBERTY_CHECK_BLOCK_LIB=$(PARTITION_VIEWS)/$(PARTITION)_$$corner.lib \
 		sta -no_init -exit checks/liberty_check.tcl > $(LIBERTY_CHECK_OUT)/$$corner.log 2>&1 || status=1; \
 		grep -E "^liberty_check: .*(FAIL|PASS)" $(LIBERTY_CHECK_OUT)/$$corner.log || { tail -n 20 $(LIBERTY_CHECK_OUT)/$$corner.log; status=1; }; \
+		$(PYTHON) checks/feed_shares.py $(TOP_VIEWS)/$(TOP)_func_$$corner.lib --corner $$corner \
+			--signoff-report $(VIEW_SIGNOFF_REPORT) | tee $(LIBERTY_CHECK_OUT)/feed_$$corner.log; \
+		test $${PIPESTATUS[0]} = 0 || status=1; \
 	done; \
 	exit $$status
