@@ -308,3 +308,25 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - --
      - 66%
+   * - :doc:`clean_build_n`, run N (release 1.0)
+     - tile_renderer
+     - GDS, SIGNOFF PASS with ``--record``, release bars pass
+     - +25.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,642
+     - 54.8%
+   * - :doc:`clean_build_n`, run N (release 1.0)
+     - manuka_rast
+     - GDS, SIGNOFF PASS with ``--record``, release bars pass
+     - +13.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 39,268 synthesized
+     - 7,115 own cells
+     - 65.6%

@@ -9,57 +9,62 @@ to back in two pixel lanes. Pixels leave on a 64-bit AXI4-Stream. The top
 `manuka_rast` also carries the feature extractor's 512-bit bus from west to
 east and holds the AXI4-Lite configuration registers.
 
-![top run L after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_l_route.png)
+![top of release 1.0 (run N) after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_n_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-partition passes sign-off and its release bars; the top missed two items
-in the last clean build by small margins, both fixed in the flow since and
-being rebuilt. The RTL was frozen at commit a73c9c9; later changes carry
-their reason from a report: the top's synthesis keeps every RTL register
-(a flow change, 4667a2f), and the dispatcher keeps the tile counter's and
-the tiles-in-flight count's next values as nets so that `px_tready` only
+**Release 1.0 is commit 71f15b3.** Both levels are signed off: `signoff`
+gives SIGNOFF PASS for the partition `tile_renderer` and the top
+`manuka_rast` from one clean build (run N), with `--record` and the lock
+compared, and the release bars (`signoff run --release`) pass at both
+levels on the same build. The pending list is empty. Every own check
+passes on run N's final databases, and the hand-off views were written
+and checked on it. Commit 71f15b3 holds run N's recorded figures; its
+build inputs equal those of 414719f, which run N built, and later commits
+change only documents, run records and checks run beside the views.
+
+The RTL was frozen at commit a73c9c9; later changes carry their reason
+from a report: the top's synthesis keeps every RTL register (a flow
+change, 4667a2f), and the dispatcher keeps the tile counter's and the
+tiles-in-flight count's next values as nets so that `px_tready` only
 selects (bc1c7fb, 2acd9af).
 
-Run L (record `runs/clean_build_l.rst`) is `make signoff` of commit
-3897122 from an empty build folder, in a clean clone next to the locked
-limits, with the top built on the partition of the same run. It ran
-without a stop.
+Run N (record `runs/clean_build_n.rst`) is `make signoff` of commit
+414719f from an empty build folder, in a clean clone next to the locked
+limits, with the top built on the partition of the same run:
 
-- Partition `tile_renderer`: **SIGNOFF PASS**, 28 checks, `--record`, lock
-  compared (setup +25.1 ps, hold +7.1 ps, IR 0.24%, DRC 0), and the
-  release bars (`--release`) pass on the same build, 29 checks with the
-  recorded figures compared.
-- Top `manuka_rast`: **SIGNOFF FAIL**, 27 of 29 checks passed. Electrical
-  failed on 48 pins of one net (0.371 ns of slew at FF against 0.32),
-  the OR2 loads of a BUFx24 that drove 133 of them after setup repair had
-  removed two fanout buffers. Clocks failed on port skew, 46.995 ps at SS
-  against 46.9, on the tile counter's registers behind a delay buffer
-  they no longer needed. Setup (+8.8 ps), hold (+6.7 ps), LVS, DRC, IR,
-  bench, equivalence, mutants and the rest pass.
-- The fixes: setup repair keeps its buffers where a level limits fanout
-  (055f79c; in run M the net keeps 7 loads after the tree), and the tile
-  counter is clocked with its group (414719f). Clean build N of commit
-  414719f was started with both. Its partition came out identical to run
-  L's and passed sign-off (28 checks, `--record`). Its top was routed,
-  and the ECO stage took setup from -62.7 to +13.9 ps with 1,239 swaps and
-  left no pin over the slew limit in the flow's read; its sign-off had
-  just started when this session stopped, so N's top is not signed off.
+    make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8
 
-Run K (`runs/top_output_buffers_k.rst`), the top on run J's partition
-with the buffers at partition outputs, passed sign-off's slack,
-electrical and clocks checks (setup +13.9 ps, hold +0.8 ps) and was not
-signed off in full.
+It was stopped once, by the end of a working session, a few minutes into
+the top's sign-off after both levels were routed; the same command in
+the same clone then found every stage up to the top's GDS up to date and
+ran the rest. The two parts took 3 h 0 min and 2 h 57 min, and the second
+ended with exit status 0.
 
-The top's tree is the designed distribution of runs D to L: each test
+- Partition `tile_renderer`: **SIGNOFF PASS**, 28 checks, `--record`
+  (setup +25.1 ps, hold +7.1 ps, IR 0.24%, DRC 0), identical to run L's;
+  release bars **SIGNOFF PASS**, 29 checks.
+- Top `manuka_rast`: **SIGNOFF PASS**, 29 checks, `--record` (setup
+  +13.9 ps at SS, hold +7.1 ps in shift at FF, port skew 36.5 ps of
+  `clk` in func against 46.9, no pin over a slew limit, IR 1.30%, DRC 0);
+  release bars **SIGNOFF PASS**, 30 checks with 25 recorded figures
+  compared.
+
+The last clean build before it, run L (`runs/clean_build_l.rst`), failed
+the top's electrical and clocks checks; their causes (setup repair's
+buffer removal undoing two fanout buffers, and a tile-counter clock delay
+no longer needed) were fixed in the flow (055f79c, 414719f) and tried in
+run M (`runs/fanout_buffers_m.rst`) before run N.
+
+The top's tree is the designed distribution of runs D to N: each test
 clock mux fixed at its pin with its own buffer, a BUFx16f trunk to the
 partitions' clock pins, balancing against the partitions' internal
 latency with its delay ahead of each group's driver, and a slew repair
 that sizes and splits clock nets over 40 ps at SS or over 60 um long. The
 feed-through is spread over bands at its pins, the M8 and M9 mesh is
 denser than stock, placement repairs fanout over 64 and buffers partition
-outputs whose nets reach over 60 um, global route repairs slew again
-after setup repair, and an ECO stage swaps thresholds on the routed
-database (681 swaps in run L, no wire changed).
+outputs whose nets reach over 60 um, setup repair keeps its buffers where
+a level limits fanout, global route repairs slew again after setup
+repair, and an ECO stage swaps thresholds on the routed database (1,239
+swaps in run N, no wire changed).
 
 ![partition after routing: signal and clock wires on M3 to M6](runs/tile_renderer_final_route.png)
 
@@ -67,63 +72,59 @@ The table names the run behind each figure.
 
 ## Targets and results
 
-Figures come from run L (`runs/clean_build_l.rst`): both levels' sign-off
-with `--record` in the clean clone (rows in `runs/signoff.csv`), and the
-own checks on the same databases with sign-off's parasitics. Earlier runs'
-figures follow where they help to compare.
+Figures come from run N (`runs/clean_build_n.rst`), release 1.0: both
+levels' sign-off with `--record` in the clean clone (rows in
+`runs/signoff.csv`), and the own checks on the same databases with
+sign-off's parasitics. Earlier runs' figures follow where they help to
+compare.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
-| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | run L |
-| throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | `+test=workload` |
-| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; every survivor of both levels has an equivalence proof or a test (`runs/mutant_survivors.rst`) | run L |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run L; `signoff --only coverage` in CI |
-| no unknown control output after reset | none | -- | none (pass) | run L, `tests/xcheck/run.sh` |
-| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run L |
-| outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | `make floorplan` |
-| utilization | 54% (partition) | 54.8% | 65.6% with the partitions | run L |
-| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | +8.8 ps (SS, func and mbist) / +6.7 ps (shift, FF); every mode passes at SS, TT and FF | run L |
-| flat timing across the hierarchy | 0 | -- | setup +7.5 ps at SS (func, mbist), hold +4.6 ps (shift, FF): pass (run J: +17.9 / +3.4 ps) | run L, `checks/flat_timing.tcl` |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 488.3 ps, 100.8 ps, port skew **47.0 ps (fail**, tile counter; run J 44.5) | run L |
-| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); own check 47.1 ps at SS (pass) | sign-off 47.9 ps at TT; own check 52.1 ps at SS on every tree pin, every mode (pass; run J 54.6 ps) | run L, `checks/clock_slew.py` |
-| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | **fail**: 48 pins of one net, 0.371 ns at FF (run J: 1 pin) | run L |
-| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops) | run L, `checks/scan_shift.py` |
-| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles); the bench's BIST run also flags a fault in each of the 28 SRAMs | run L, `checks/mbist_netlist.py` |
-| SLVT share | at most 32% | 0.1% | 1.4% (0.5% over both levels) | run L, `checks/targets.py` |
-| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run L, `checks/targets.py` |
-| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run L |
-| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run L |
-| power | -- | 38.75 mW on the workload | 186.84 mW on the workload (macros 173.40 mW, estimates) | run L |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks), release bars pass (29 checks) | **SIGNOFF FAIL**: 27 of 29 passed, failed electrical and clocks (rows in `signoff/pending`) | run L |
-| idle and one-partition power ratios | 15% and 40% | -- | 8.3% and 31.7% of 70.30 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run L, `checks/power.py` |
-| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF | run L, `make check-views` |
+| testbench, 12 runs against the model | BENCH PASS | pass (15 of 15 items) | pass (17 of 17 items) | run N |
+| throughput, render_cycles x lanes / (64 x splat_tiles) | at most 1.15 | -- | 1.022 (289,493 cycles, 8,848 splat-tiles, 2 lanes) | run N, `+test=workload` |
+| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% | 96.7% / 95.0%; every survivor of both levels has an equivalence proof or a test (`runs/mutant_survivors.rst`) | run N |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.6% | 99.8% / 99.4% | run N; `signoff --only coverage` in CI |
+| no unknown control output after reset | none | -- | none (pass) | run N, `tests/xcheck/run.sh` |
+| cells after synthesis | planned 30,000 / 39,000, ceiling 50,000 / 78,000 | 29,867 | 39,268 of its own | run N |
+| outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) | run N |
+| utilization | 54% (partition) | 54.8% | 65.6% with the partitions | run N |
+| setup / hold slack, sign-off | 0 | +25.1 / +7.1 ps | +13.9 ps (SS, func and mbist) / +7.1 ps (shift, FF); every mode passes at SS, TT and FF | run N |
+| flat timing across the hierarchy | 0 | -- | setup +12.3 ps at SS (func, mbist), hold +2.4 ps (shift, FF): pass (run L: +7.5 / +4.6 ps) | run N, `checks/flat_timing.tcl` |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.5 ps, 11.6 ps | 485.0 ps, 108.3 ps, port skew 36.5 ps of `clk` in func at SS (36.7 ps of `scan_clk` in shift; run L 47.0, fail) | run N |
+| clock slew, every tree pin | 60 ps | 32.5 ps (sign-off); own check 47.1 ps at SS (pass) | sign-off 38.1 ps at TT; own check 43.4 ps at SS on every tree pin, every mode (pass; run L 52.1 ps) | run N, `checks/clock_slew.py` |
+| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | pass, no pin over (run L: 48 pins of one net) | run N |
+| scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,635 flops, 256 to 361 a chain) | run N, `checks/scan_shift.py` |
+| MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles); the bench's BIST run also flags a fault in each of the 28 SRAMs | run N, `checks/mbist_netlist.py` |
+| SLVT share | at most 32% | 0.1% | 1.7% (0.6% over both levels) | run N, `checks/targets.py` |
+| layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass | run N, `checks/targets.py` |
+| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run A 2.81%) | run N |
+| DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass | run N |
+| power | -- | 38.75 mW on the workload | 186.84 mW on the workload (macros 173.40 mW, estimates) | run N |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks), release bars pass (29 checks) | **SIGNOFF PASS** (29 checks), release bars pass (30 checks) | run N |
+| idle and one-partition power ratios | 15% and 40% | -- | 8.3% and 31.7% of 70.30 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run N, `checks/power.py` |
+| hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF, within 0.1 ps | run N, `make check-views` |
+| feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 57.5 ps (block's share to `ftw_ready` at SS, 505.5 ps) | run N views, `checks/feed_shares.py` (written after the release commit, run by hand on run N's views) |
 
 ## Open items
 
-- Top electrical and clocks (run L, above). Both fixes are in the flow
-  (055f79c, 414719f) and clean build N builds them; neither is signed off.
-- Release 1.0 (`make release`) waits for the top. The partition's release
-  bars pass on run L.
-- Every own check passed on run L: flat timing, clock slew at both
-  levels, scan shift, MBIST, the four-state run, power ratios and layout
-  targets. Flat timing, clock slew and the four-state run were started
-  beside `make signoff`'s power check with the same make targets, so that
-  they finished before this landing, and `make signoff` ran them again
-  after it. The integration notes take their insertion delays from run
-  L's timing models and their power figures from run L's power check,
-  and the views' own check passed on run L (80 arcs at each corner).
-  `make signoff` took 5 h 57 min and ended with exit status 1, from the
-  top's sign-off alone.
-- Run M (`runs/fanout_buffers_m.rst`), run L's placement rebuilt with the
-  fanout fix, passes sign-off's slack, electrical and clocks checks (no
-  slew pin, setup +10.8 ps, hold +5.1 ps), each failing only on its now
-  obsolete pending row. Its other checks were not run.
+- Margins are thin. Setup slack at the top is +13.9 ps at SS after the
+  ECO stage's 1,239 threshold swaps; before it, setup stood at -62.7 ps,
+  30 to 50 ps worse than run J's, which was not traced to a cause. Flat
+  timing across the hierarchy leaves +2.4 ps of hold in shift at FF.
+- The feed-through's shares are read by `checks/feed_shares.py`, written
+  after the release commit and now part of `make check-views`; on run N's
+  views it was run by hand (`runs/clean_build_n.rst`), not by run N's
+  `make signoff`.
 - Mutants: every survivor of both levels now has a test or an equivalence
   proof. Four of the eight proofs rest on contracts read from the RTL and
   not proved, and the proof of top survivor 14 holds only where
   `mbist_en` rises during reset, which the interface does not ask for
   (`runs/mutant_survivors.rst`).
-- The partition's latency (271 ps of the top's 488 ps) was not reduced.
+- The partition's latency (271 ps of the top's 485 ps) was not reduced.
+- A signal net of 97 loads (seen in runs L and M) stands without slew
+  misses and was not investigated.
+- SRAM power and the SRAMs' typical-only timing are estimates, and so are
+  the power total and the IR drop that rest on them.
 
 ## Layout of the repository
 
