@@ -149,6 +149,16 @@ sign-off. Every share meets its budget at every corner::
   feed_shares: tt PASS
   feed_shares: ff PASS
 
+``make check-views`` of commit 01465c0, in run N's clone on its build,
+then ran both checks again and passed at each corner in 3 min 48 s::
+
+  liberty_check: ss PASS, 80 arcs within 1% or 2 ps
+  feed_shares: ss PASS
+  liberty_check: tt PASS, 80 arcs within 1% or 2 ps
+  feed_shares: tt PASS
+  liberty_check: ff PASS, 80 arcs within 1% or 2 ps
+  feed_shares: ff PASS
+
 On a copy of run L's SS model with the setup arc of ``ftw_data[3]`` raised
 to 150 ps it failed (west share 319.6 ps, exit status 1), and on a copy
 without the pin ``fte_ready`` it failed as a missing pin.

@@ -103,7 +103,7 @@ compare.
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks), release bars pass (29 checks) | **SIGNOFF PASS** (29 checks), release bars pass (30 checks) | run N |
 | idle and one-partition power ratios | 15% and 40% | -- | 8.3% and 31.7% of 70.30 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass) | run N, `checks/power.py` |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 80 arcs at each of SS, TT and FF, within 0.1 ps | run N, `make check-views` |
-| feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 57.5 ps (block's share to `ftw_ready` at SS, 505.5 ps) | run N views, `checks/feed_shares.py` (written after the release commit, run by hand on run N's views) |
+| feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 57.5 ps (block's share to `ftw_ready` at SS, 505.5 ps) | run N views, `checks/feed_shares.py` (written after the release commit, run on run N's views by `make check-views` of 01465c0) |
 
 ## Open items
 
@@ -113,7 +113,8 @@ compare.
   timing across the hierarchy leaves +2.4 ps of hold in shift at FF.
 - The feed-through's shares are read by `checks/feed_shares.py`, written
   after the release commit and now part of `make check-views`; on run N's
-  views it was run by hand (`runs/clean_build_n.rst`), not by run N's
+  views it ran by hand and then in `make check-views` of commit 01465c0
+  in run N's clone (`runs/clean_build_n.rst`), not inside run N's
   `make signoff`.
 - Mutants: every survivor of both levels now has a test or an equivalence
   proof. Four of the eight proofs rest on contracts read from the RTL and
