@@ -146,7 +146,8 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
        crossing bits at SS and FF, and a lockup latch stands wherever a
        chain passes between the domains.
      - sign-off slack in ``func`` and ``shift`` at SS and FF, the scan shift
-       simulation on the final netlist (run E, :doc:`top_clock_trunk`)
+       simulation on the final netlist (run E, :doc:`top_clock_trunk`;
+       both pass on run N, :doc:`clean_build_n`)
    * - R14
      - With a minimum input delay of 0 and budgets measured from the mean
        arrival, each input register needs about 0.1 x L + 8 ps of hold
@@ -157,7 +158,9 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
        trunk to the partitions' pins at 175 ps, every group balanced to the
        partitions' internal arrival.
      - clock latency, port skew and the hold-buffer count in the run record
-       (runs A, C, D and E, :doc:`top_first_route`, :doc:`top_clock_trunk`)
+       (runs A, C, D and E, :doc:`top_first_route`, :doc:`top_clock_trunk`;
+       run N, the release build: 485 ps at SS, 1,703 hold buffers after
+       the tree and 591 at global route, :doc:`clean_build_n`)
    * - L1
      - The tree builder cloned the root test clock mux and moved the clones
        across the die, where the AND of ``scan_clk`` and ``test_mode``
@@ -168,7 +171,7 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
        builder gets only the nets below, and ``scan_clk`` stands between
        the two clock pins, so the AND gate drives two muxes 2 um away.
      - the own clock-slew check in every mode, ``shift`` included, and
-       sign-off's electrical check (run E)
+       sign-off's electrical check (run E; both pass on run N)
    * - L2
      - With every feed-through register packed against its pin and 9,278
        hold buffers beside them, global routing did not converge at the
@@ -178,7 +181,7 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
        edge, and the buffers of every input path are spread from 6 um
        inside the edge to the register.
      - global-route overflow of runs D and E (0 after the extra
-       iterations), detailed-route violations of run E
+       iterations), detailed-route violations of run E (0 in run N too)
    * - L3
      - Equal flops were merged in synthesis, so one broadcast register fed
        all four partitions, and register arrays were renamed, so 794 RTL
@@ -186,5 +189,5 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
      - serious
      - The top's synthesis maps arrays word by word and keeps every RTL
        register.
-     - sign-off's rtl check (run E)
+     - sign-off's rtl check (run E; passes on run N)
 

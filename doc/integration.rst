@@ -270,9 +270,9 @@ every interface, the clock-to-output delay of nine outputs at 11.52 and
 23.04 fF, and the earliest and latest insertion delay of ``clk`` and
 ``ctl_clk``. It fails on a difference over 1% or 2 ps. On run A every arc
 at SS, TT and FF agreed within 0.4 ps, and a model with one setup arc
-moved by 10 ps failed; on run N every arc agreed within 0.1 ps. Under about 8 fF the timer's delay on the output
-port nets changed with the order in which loads were set, by up to 21 ps,
-so the check reads the models at the block's own port load and above. The
+moved by 10 ps failed; on run N every arc agreed within 0.1 ps. Under
+about 8 fF the timer's delay on the output port nets changed with the
+order in which loads were set, by up to 21 ps, so the check reads the models at the block's own port load and above. The
 netlist's insertion delays count the partitions' own trees from their
 models, which the top's clock arcs leave out. In run A the earliest and the
 latest register are both at the top, so the two agree, and the check fails
