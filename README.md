@@ -11,7 +11,7 @@ east and holds the AXI4-Lite configuration registers.
 
 ![top of release 1.0 (run N) after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_n_route.png)
 
-**Release 1.0 is commit 71f15b3.** Both levels are signed off: `signoff`
+**Release 1.0 is commit 71f15b3** (tag `v1.0`). Both levels are signed off: `signoff`
 gives SIGNOFF PASS for the partition `tile_renderer` and the top
 `manuka_rast` from one clean build (run N), with `--record` and the lock
 compared, and the release bars (`signoff run --release`) pass at both
@@ -159,6 +159,8 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make mutants` | sign-off's mutant analysis of the bench |
 | `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
 | `make release` | `signoff run --release` at both levels on the build that `make signoff` left, after its recorded figures are committed |
+| `make views` | the hand-off views of both levels from the final databases: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models (func and shift, one corner a session) and the power and IR report |
+| `make check-views` | the top's functional models against its routed netlist at each corner (80 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
 `build/` is a scratch folder and is never committed.
