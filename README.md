@@ -122,8 +122,11 @@ compare.
   `mbist_en` rises during reset, which the interface does not ask for
   (`runs/mutant_survivors.rst`).
 - The partition's latency (271 ps of the top's 485 ps) was not reduced.
-- A signal net of 97 loads (seen in runs L and M) stands without slew
-  misses and was not investigated.
+- The flow limits fanout to 64 at placement, but one signal net of run N
+  (net12764, driven by the BUFx10 place12765 that placement inserted)
+  has 96 loads, as in runs L and M. Sign-off's electrical check passes
+  with no pin over a slew or capacitance limit (neither Liberty nor the
+  SDC limits fanout); why the flow's limit left this net was not traced.
 - SRAM power and the SRAMs' typical-only timing are estimates, and so are
   the power total and the IR drop that rest on them.
 
