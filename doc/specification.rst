@@ -461,3 +461,48 @@ partition and 39,000 for the top's own logic. The top's ceiling is twice
 its corrected size, 78,000 cells, and the partition's stays at 50,000,
 twice the first estimate. No function was cut to reach a size. The outlines at freeze follow from the measured area and are goals of
 the sign-off: 18,170 um2 for the partition and 132,140 um2 for the top.
+
+Revision 0x02
+-------------
+
+Release 1.0 is revision 0x01 of the block, the design described above.
+Release 1.1 is revision 0x02, made as an ECO on release 1.0's routed top. It
+adds the sticky flag ROW_RANGE in STATUS, which tells software that a band
+arrived on row 30 or 31, below the keyframe's 30 rows. Such a band is still
+projected and rendered, as in revision 0x01. ID reads 0x4D520002, whose low
+byte is the revision (0x01 before). No port, budget, test protocol or other
+register changes.
+
+The dispatcher sets the flag from the projection unit's band start and band
+row, in the cycle in which it counts a keyframe, one ``clk`` cycle after the
+edge that takes the band's first beat. The flag is read in ``ctl_clk`` as a
+level and cleared through a toggle of its own, as TABLE_OVF is, and follows
+the same rules. A clear that meets the band start in the same cycle loses, a
+reset of ``ctl_clk`` alone keeps the flag, and the core reset clears it. The
+register fields and the read and clear timing are given in the Manuka-RAST
+interface document, section Revision 0x02.
+
+The testbench reads ID in every run and checks the flag in four runs:
+
+============  =============================================================
+Run           ROW_RANGE checks
+============  =============================================================
+``empty``     empty bands on rows 0 and 29 leave the flag low and on rows 30
+              and 31 set it, later beats of a band on rows 30 and 31 set
+              nothing, and a read at the first ``ctl_clk`` edge after a first
+              beat comes once one and once two ``clk`` edges after it
+``config``    a clear that takes effect at the edge that takes the first beat
+              leaves the flag set, one that takes effect an edge later
+              clears it, and a write without byte enable 0 clears nothing
+``resets``    the core reset clears the flag and resets of ``ctl_clk`` alone
+              keep it, the first of them after an odd number of clears
+``cull``      a band on row 31 with splats sets it, and its pixels are the
+              model's
+============  =============================================================
+
+Revision 0x02's model, cases and testbench are patches on release 1.0's,
+applied to a copy of the sources with the RTL's. The testbench runs from the
+project's root, where ``tests/cases`` keeps release 1.0's cases, so it reads
+its own from the copy (``build/eco/src/tests/cases``). Each run's cases name
+the revision that the model generated them for, and the testbench stops on
+cases of another revision.

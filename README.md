@@ -11,7 +11,7 @@ east and holds the AXI4-Lite configuration registers.
 
 ![top of release 1.0 (run N) after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_n_route.png)
 
-**Release 1.0 is commit 71f15b3** (tag `v1.0`). Both levels are signed off: `signoff`
+**Release 1.0 is commit 71f15b3.** Both levels are signed off: `signoff`
 gives SIGNOFF PASS for the partition `tile_renderer` and the top
 `manuka_rast` from one clean build (run N), with `--record` and the lock
 compared, and the release bars (`signoff run --release`) pass at both
@@ -34,10 +34,12 @@ limits, with the top built on the partition of the same run:
     make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8
 
 It was stopped once, by the end of a working session, a few minutes into
-the top's sign-off after both levels were routed; the same command in
-the same clone then found every stage up to the top's GDS up to date and
-ran the rest. The two parts took 3 h 0 min and 2 h 57 min, and the second
-ended with exit status 0.
+the top's sign-off, and the same command in the same clone ran the rest.
+The same command on commit 822010d, from a clean checkout next to the
+locked limits, then ran uninterrupted in 3 h 53 min on 15 cores, exited
+with status 0 and gave run N's figures again: both levels SIGNOFF PASS
+with `--record` and `runs/signoff.csv` unchanged, and every own check,
+the views check and the feed-through shares passing.
 
 - Partition `tile_renderer`: **SIGNOFF PASS**, 28 checks, `--record`
   (setup +25.1 ps, hold +7.1 ps, IR 0.24%, DRC 0), identical to run L's;
