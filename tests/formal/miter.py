@@ -41,7 +41,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="JSON of the prepared modules")
     parser.add_argument("gold")
-    parser.add_argument("gate")
+    parser.add_argument("gate", nargs="?", help="mutated copy, left out for a proof of the module alone")
     parser.add_argument("check", help="SystemVerilog placed in the miter's body")
     parser.add_argument("--loose", nargs="*", default=[], help="outputs that the check compares itself")
     parser.add_argument("--separate", nargs="*", default=[], help="inputs that the check drives for each copy")
@@ -51,7 +51,7 @@ def main():
 
     modules = json.load(open(arguments.design))["modules"]
     gold = modules[arguments.gold]["ports"]
-    gate = modules[arguments.gate]["ports"]
+    gate = modules[arguments.gate]["ports"] if arguments.gate else gold
     if {n: (p["direction"], width(p)) for n, p in gold.items()} != {n: (p["direction"], width(p)) for n, p in gate.items()}:
         sys.exit("miter.py: the two modules differ in their ports")
     for name in arguments.loose:
@@ -83,20 +83,22 @@ def main():
     text.append(",\n".join(declaration("input ", width(gold[n]), signal(n)) for n in inputs))
     text.append(");")
     text.append("")
+    copies = ("gold", "gate") if arguments.gate else ("gold",)
     for name in outputs:
-        for prefix in ("gold", "gate"):
+        for prefix in copies:
             text.append(declaration("", width(gold[name]), f"{prefix}_{signal(name)}").rstrip() + ";")
     text.append("")
     text.append(f"  {arguments.gold} u_gold (\n{connections(gold, 'gold', arguments.separate)}\n  );")
     text.append("")
-    text.append(f"  {arguments.gate} u_gate (\n{connections(gold, 'gate', arguments.separate)}\n  );")
-    text.append("")
-    text.append("  always_comb begin")
-    for name in outputs:
-        if name not in arguments.loose and name not in arguments.separate:
-            text.append(f"    assert (gate_{signal(name)} == gold_{signal(name)});")
-    text.append("  end")
-    text.append("")
+    if arguments.gate:
+        text.append(f"  {arguments.gate} u_gate (\n{connections(gold, 'gate', arguments.separate)}\n  );")
+        text.append("")
+        text.append("  always_comb begin")
+        for name in outputs:
+            if name not in arguments.loose and name not in arguments.separate:
+                text.append(f"    assert (gate_{signal(name)} == gold_{signal(name)});")
+        text.append("  end")
+        text.append("")
     if functions:
         text.append("  // Cut combinational submodules")
         for operands, results in functions:

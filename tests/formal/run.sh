@@ -60,35 +60,59 @@ for name in "${names[@]}"; do
     cp "$root/$path" "$work/"
   done
 
-  # Mutated copy, with its modules renamed by the patch
-  targets=($(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$proof/mutant.patch"))
-  for target in "${targets[@]}"; do
-    mkdir -p "$work/mutant/$(dirname "$target")"
-    cp "$root/$target" "$work/mutant/$target"
-  done
-  patch -s -p1 -d "$work/mutant" < "$proof/mutant.patch"
-  if [ $bad -eq 1 ]; then
-    patch -s -p1 -d "$work/mutant" < "$proof/bad.patch"
-  fi
+  # Mutated copy, with its modules renamed by the patch. A folder without a
+  # mutant patch proves properties of the module alone, and its bad patch
+  # changes the module itself.
   mutants=()
-  for target in "${targets[@]}"; do
-    mutants+=("$(basename "$target" .sv)_mutant.sv")
-    cp "$work/mutant/$target" "$work/${mutants[-1]}"
-  done
+  if [ -f "$proof/mutant.patch" ]; then
+    targets=($(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$proof/mutant.patch"))
+    for target in "${targets[@]}"; do
+      mkdir -p "$work/mutant/$(dirname "$target")"
+      cp "$root/$target" "$work/mutant/$target"
+    done
+    patch -s -p1 -d "$work/mutant" < "$proof/mutant.patch"
+    if [ $bad -eq 1 ]; then
+      patch -s -p1 -d "$work/mutant" < "$proof/bad.patch"
+    fi
+    for target in "${targets[@]}"; do
+      mutants+=("$(basename "$target" .sv)_mutant.sv")
+      cp "$work/mutant/$target" "$work/${mutants[-1]}"
+    done
+    copies=("$TOP" "${TOP}_mutant")
+    tops="--top $TOP --top ${TOP}_mutant"
+  else
+    if [ $bad -eq 1 ]; then
+      targets=($(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$proof/bad.patch"))
+      for target in "${targets[@]}"; do
+        mkdir -p "$work/mutant/$(dirname "$target")"
+        cp "$root/$target" "$work/mutant/$target"
+      done
+      patch -s -p1 -d "$work/mutant" < "$proof/bad.patch"
+      for target in "${targets[@]}"; do
+        cp "$work/mutant/$target" "$work/$(basename "$target")"
+      done
+    fi
+    copies=("$TOP")
+    tops="--top $TOP"
+  fi
 
   # Both copies flattened, the listed submodules cut out, registers exposed
   {
     for path in "${LIBRARIES[@]}"; do
       echo "read_verilog -sv -lib $(basename "$path")"
     done
-    echo -n "read_slang --top $TOP --top ${TOP}_mutant --ignore-assertions --keep-hierarchy"
+    echo -n "read_slang $tops --ignore-assertions --keep-hierarchy"
     for setting in "${PARAMETERS[@]}"; do
       echo -n " -G $setting"
     done
     for path in "${SOURCES[@]}"; do
       echo -n " $(basename "$path")"
     done
-    echo " ${mutants[*]}"
+    if [ ${#mutants[@]} -gt 0 ]; then
+      echo " ${mutants[*]}"
+    else
+      echo
+    fi
     echo "setattr -mod -unset top"
     for module in "${CUT[@]}"; do
       echo "blackbox $module"
@@ -106,18 +130,26 @@ for name in "${names[@]}"; do
     # register with a constant next value away.
     if [ -n "$ROOT_CLOCK" ]; then
       echo "dffunmap"
-      for module in "$TOP" "${TOP}_mutant"; do
+      for module in "${copies[@]}"; do
         echo "techmap -map $here/gated_dff.v $module/t:\$dff $module/w:$ROOT_CLOCK %x:+[CLK] $module/t:\$dff %i %d"
       done
       echo "formalff -clk2ff"
-      echo "setattr -unset replaced_by_gclk $TOP/w:* ${TOP}_mutant/w:*"
-      echo "setundef -zero -init $TOP ${TOP}_mutant"
+      wires=()
+      for module in "${copies[@]}"; do
+        wires+=("$module/w:*")
+      done
+      echo "setattr -unset replaced_by_gclk ${wires[*]}"
+      echo "setundef -zero -init ${copies[*]}"
       echo "opt_clean"
     fi
     for module in "${CUT[@]}"; do
-      echo "expose -evert -sep _ $TOP/t:$module ${TOP}_mutant/t:$module"
+      cells=()
+      for copy in "${copies[@]}"; do
+        cells+=("$copy/t:$module")
+      done
+      echo "expose -evert -sep _ ${cells[*]}"
     done
-    echo "expose -dff -sep _ $TOP ${TOP}_mutant"
+    echo "expose -dff -sep _ ${copies[*]}"
     echo "write_rtlil prepared.il"
     echo "write_json prepared.json"
   } > "$work/prepare.ys"
@@ -149,7 +181,7 @@ SBY
   start=$SECONDS
   status="no status"
   if (cd "$work" && yosys -q -l prepare.log prepare.ys > /dev/null 2>&1) &&
-     python3 "$here/miter.py" "$work/prepared.json" "$TOP" "${TOP}_mutant" "$proof/check.sv" --loose "${LOOSE[@]}" --separate "${SEPARATE[@]}" --function "${FUNCTIONS[@]}" > "$work/miter.sv"; then
+     python3 "$here/miter.py" "$work/prepared.json" "${copies[@]}" "$proof/check.sv" --loose "${LOOSE[@]}" --separate "${SEPARATE[@]}" --function "${FUNCTIONS[@]}" > "$work/miter.sv"; then
     (cd "$work" && sby -f proof.sby > sby.log 2>&1) || true
     status="$(cat "$work/proof/status" 2>/dev/null || echo 'no status')"
   else
