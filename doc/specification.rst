@@ -500,6 +500,30 @@ Run           ROW_RANGE checks
               model's
 ============  =============================================================
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 also places spare cells in the top's free sites, so that a
+later fix can be made in the metal layers alone. There are 25 groups of 11
+cells: two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one AO22x1 and two
+DFFHQNx1 flops, all LVT, and one TIELOx1 that ties every input low. The
+outputs are left open. The kit has no two-input multiplexer cell, so the
+AO22 and one of the inverters stand in for one. The 275 cells take
+34.3 um^2, 0.5% of the top's own cell area.
+
+A group is placed at the mean place of the top's registers in each 40 um
+square of the die, and another at any register that is then further than
+30 um from every group. The groups therefore follow the strip and the
+projection unit's column, and every register of the top has a group within
+30 um of it. The gates are dont_touch, so that timing repair neither sizes
+nor removes them. The flops are not, because the clock-tree builder stops
+at a dont_touch flop.
+
+The spare flops are the one exception to full scan. They are plain flops
+on no chain, with clock and data tied low until a fix connects them, so the
+scan shift check, which counts the scan flops, does not see them. The partition and the full flow
+get their spare cells at the next full build.
+
 Revision 0x02's model, cases and testbench are patches on release 1.0's,
 applied to a copy of the sources with the RTL's. The testbench runs from the
 project's root, where ``tests/cases`` keeps release 1.0's cases, so it reads

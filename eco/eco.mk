@@ -61,18 +61,25 @@ $(ECO)/$(TOP)/eco_patch.txt: $(BUILD)/$(TOP)/1_synth.v $(ECO)/$(TOP)/1_synth.v e
 # The ECO session on release 1.0's final database: cones, dead gates,
 # scan, spares, legal places for new cells alone, and routing of the
 # changed nets. The partition's views are release 1.0's.
-eco_env = FLOW_LEVEL=$(TOP) FLOW_OUT=$(ECO)/$(TOP) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=constraints/$(TOP).sdc SIGNOFF_MODE=func
+eco_env = FLOW_LEVEL=$(TOP) FLOW_OUT=$(ECO)/$(TOP) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNERS=ss FLOW_SDC=constraints/$(TOP).sdc SIGNOFF_MODE=func
 eco_stage = @echo "eco: $(2)" && mkdir -p $(ECO)/$(TOP) && ln -sfn ../$(PARTITION) $(ECO)/$(PARTITION) \
 	&& $(eco_env) $(1) > $(ECO)/$(TOP)/$(2).log 2>&1 \
 	|| { tail -n 30 $(ECO)/$(TOP)/$(2).log; echo "eco: $(2) failed, log in $(ECO)/$(TOP)/$(2).log"; exit 1; }
 
-$(ECO)/$(TOP)/eco_route.odb: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/3_scan_chains.txt $(ECO)/$(TOP)/eco_patch.txt \
+$(ECO)/$(TOP)/5_route.odb: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/3_scan_chains.txt $(ECO)/$(TOP)/eco_patch.txt \
 		eco/eco_top.tcl flow/scan.tcl flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
 	$(call eco_stage,FLOW_CORNERS=ss ECO_START=$(BUILD)/$(TOP)/6_final.odb ECO_PATCH=$(ECO)/$(TOP)/eco_patch.txt \
 		ECO_CHAINS_IN=$(BUILD)/$(TOP)/3_scan_chains.txt $(OPENROAD) eco/eco_top.tcl,eco_top)
 	@grep "^eco: [^ ]" $(ECO)/$(TOP)/eco_top.log
 
-$(ECO)/$(TOP)/6_final.odb: $(ECO)/$(TOP)/eco_route.odb eco/eco_final.tcl flow/report.tcl constraints/$(TOP).sdc $(flow_common)
+# Threshold swaps for what the ECO broke in timing, found on extracted
+# parasitics and made in a session of their own, as in release 1.0's ECO
+$(ECO)/$(TOP)/5_eco.odb: $(ECO)/$(TOP)/5_route.odb eco/eco_timing.tcl flow/eco_apply.tcl constraints/$(TOP).sdc $(flow_common)
+	$(call eco_stage,FLOW_CORNERS="ss ff" $(OPENROAD) eco/eco_timing.tcl,eco_timing)
+	@grep "^eco_timing: \(round\|[0-9]* swaps\|[0-9]* pins\)" $(ECO)/$(TOP)/eco_timing.log
+	$(call eco_stage,$(OPENROAD) flow/eco_apply.tcl,eco_apply)
+
+$(ECO)/$(TOP)/6_final.odb: $(ECO)/$(TOP)/5_eco.odb eco/eco_final.tcl flow/report.tcl constraints/$(TOP).sdc $(flow_common)
 	$(call eco_stage,FLOW_CORNERS="ss ff" $(OPENROAD) eco/eco_final.tcl,eco_final)
 	$(call eco_stage,klayout -zz -r flow/route_image.py -rd def_file=$(ECO)/$(TOP)/6_final.def \
 		-rd lefs="$(image_lefs) $(abspath $(BUILD)/$(PARTITION)/views/$(PARTITION).lef)" \
@@ -86,7 +93,7 @@ $(ECO)/$(TOP)/6_final.gds: $(ECO)/$(TOP)/6_final.odb flow/gds.py $(BUILD)/$(PART
 
 .PHONY: eco-patch eco-route eco-final
 eco-patch: $(ECO)/$(TOP)/eco_patch.txt
-eco-route: $(ECO)/$(TOP)/eco_route.odb
+eco-route: $(ECO)/$(TOP)/5_route.odb
 eco-final: $(ECO)/$(TOP)/6_final.gds
 
 # Sign-off groups of release 1.1 that need only the patched sources

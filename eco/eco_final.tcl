@@ -1,6 +1,6 @@
 # Release 1.1: final database, netlist, DEF and extracted timing of the ECO'd top
 source flow/load.tcl
-read_db $out/eco_route.odb
+read_db $out/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 free_test_controls

@@ -118,6 +118,7 @@ foreach record $registers {
   puts "eco: added register $name ($scan_name), clock and scan enable of $clock_like"
 }
 
+set leaf_nets [dict create]
 dict for {net_name leaf} $leaves {
   if {[dict exists $nets $net_name]} {
     continue
@@ -135,17 +136,21 @@ dict for {net_name leaf} $leaves {
     }
     default {error "eco: leaf $leaf of $net_name not supported"}
   }
-  dict set nets $net_name $net
-  touch $net
+  dict set leaf_nets $net_name $net
 }
 
 # Cone cells under new names, since the old netlist's gate names differ
 set gate_index 0
+set leaf_pins {}
 foreach record $cells {
   lassign $record name master_name pins
   set inst [odb::dbInst_create $block [$db findMaster $master_name] "eco_gate_[incr gate_index]"]
   lappend new_insts $inst
   dict for {pin net_name} $pins {
+    if {[dict exists $leaf_nets $net_name]} {
+      lappend leaf_pins [list [$inst findITerm $pin] [dict get $leaf_nets $net_name]]
+      continue
+    }
     if {![dict exists $nets $net_name]} {
       dict set nets $net_name [new_net eco_net]
     }
@@ -222,18 +227,6 @@ foreach name $removed_insts {
   puts "eco:   removed $name"
 }
 
-# Every cell of the patch is now driven and read
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    if {([[$iterm getMTerm] getSigType] eq "SIGNAL") && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ne "SI"} {
-      error "eco: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
-    }
-  }
-}
-dict for {name net} $nets {
-  touch $net
-}
-
 # Places for the new cells. An added register stands at the old register
 # that gives its clock. A cone cell stands at the register that it feeds,
 # or, where it feeds several, at the one nearest their mean, so that each
@@ -290,6 +283,118 @@ foreach inst $cone_cells {
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Each cone input takes the copy of its signal nearest the cone: the nets
+# of the leaf's buffer tree are the candidates. Where even the nearest is
+# far, a buffer at that tap drives the branch, since a long branch off a
+# weak driver broke the slew limit (587 ps on the test-mode net).
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![string match eco_* [[$iterm getInst] getName]]} {
+      lappend points [inst_center [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc buffer_tree {net} {
+  set found [list $net]
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$current getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $found [$output getNet]] < 0} {
+          lappend found [$output getNet]
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set tap_reach [ord::microns_to_dbu 35.0]
+set far_pins [dict create]
+set tap_worst 0
+foreach entry $leaf_pins {
+  lassign $entry iterm root
+  lassign [inst_center [$iterm getInst]] x y
+  set best ""
+  set best_distance 1e30
+  set best_point {}
+  foreach net [buffer_tree $root] {
+    foreach point [pin_points $net] {
+      if {[lindex $point 0] == $x && [lindex $point 1] == $y} {
+        continue
+      }
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_point $point
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no tap for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {$best_distance > $tap_reach} {
+    dict lappend far_pins [$best getName] [list $iterm $best $best_point $best_distance]
+  } else {
+    $iterm connect $best
+    touch $best
+  }
+  set tap_worst [expr {max($tap_worst, $best_distance)}]
+}
+puts [format "eco: cone inputs tapped, farthest tap %.1f um, %d taps past %.0f um get a buffer" \
+  [ord::dbu_to_microns [expr {round($tap_worst)}]] [dict size $far_pins] [ord::dbu_to_microns $tap_reach]]
+
+set buffer_index 0
+dict for {name entries} $far_pins {
+  set tap [lindex $entries 0 1]
+  set point [lindex $entries 0 2]
+  set longest 0
+  foreach entry $entries {
+    set longest [expr {max($longest, [lindex $entry 3])}]
+  }
+  set master [expr {$longest > [ord::microns_to_dbu 150.0] ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] "eco_buffer_[incr buffer_index]"]
+  [$buffer findITerm A] connect $tap
+  set branch [new_net eco_net]
+  [$buffer findITerm Y] connect $branch
+  foreach entry $entries {
+    [lindex $entry 0] connect $branch
+  }
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  touch $tap
+  puts [format "eco:   %s (%s) at the tap on %s drives %d pins up to %.1f um away" [$buffer getName] $master \
+    $name [llength $entries] [ord::dbu_to_microns [expr {round($longest)}]]]
+}
+
+# Every cell of the patch is now driven and read
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {([[$iterm getMTerm] getSigType] eq "SIGNAL") && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ne "SI"} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+    }
+  }
+}
+dict for {name net} $nets {
+  touch $net
 }
 
 # Scan: each added flop goes into the nearest top chain of its clock
@@ -628,4 +733,4 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $out/eco_antennas.rpt
-write_db $out/eco_route.odb
+write_db $out/5_route.odb
