@@ -106,13 +106,22 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min
+# Spare flops (spare_*) have their clock tied low until a fix uses them,
+# so they are counted apart
 set unclocked 0
+set spares 0
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
   if {([string match *DFF* $master] || [string match SDF* $master] || [string match fakeram* $master])
       && [llength [get_property $pin clocks]] == 0} {
-    incr unclocked
+    if {[string match spare_* [get_full_name $cell]]} {
+      incr spares
+    } else {
+      incr unclocked
+    }
   }
 }
+puts "flat_timing: $spares spare flops without a clock, not counted as unclocked"
 puts [format "flat_timing: result %.2f %.2f %.2f %.2f %d" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] $unclocked]

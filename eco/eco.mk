@@ -122,7 +122,8 @@ eco-checks: $(ECO)/$(TOP)/6_final.gds
 	ln -sfn ../../signoff/$(PARTITION) $(ECO)/signoff/$(PARTITION)
 	status=0; \
 	for check in $(eco_checks); do \
-		$(MAKE) -f checks/checks.mk $$check BUILD=$(ECO) CHECKS_OUT=$(ECO)/checks || status=1; \
+		$(MAKE) -f checks/checks.mk $$check BUILD=$(ECO) CHECKS_OUT=$(ECO)/checks \
+			CHECKS_BENCH=$(ECO_SRC)/tb/manuka_tb.sv || status=1; \
 	done; \
 	exit $$status
 

@@ -19,13 +19,14 @@ except = ["spare_*", "clear_toggle\\[2\\]_reg", "status_row_range_reg",
 reason = "The ECO adds revision 0x02's three registers, which join the clock tree's leaf nets and the scan chains, removes the 24 gates of the old cones that went dead (listed by name), and adds the spare groups (spare_*), whose flops count as clock-tree sinks. The cones' new gates (eco_gate_*) change nothing that [frozen] keeps. Every other cell keeps its place."
 
 # Targets of the ECO, from the size of the change: the 75 gates of the
-# copied cones, the 3 added registers and 25 spare groups of 11 cells; the
+# copied cones with the 11 buffers on their far inputs, the 3 added
+# registers and 25 spare groups of 11 cells; the
 # 24 gates of the old cones that no register reads any more; no start cell
 # moved; threshold swaps only on the paths that the ECO changed; and the
 # router's changes held to twice the 220 nets whose pins changed
 [[goal]]
 figure = "cells_added"
-max = 353
+max = 364
 
 [[goal]]
 figure = "cells_removed"
