@@ -330,3 +330,25 @@ routing, so they are not measured yet.
      - 39,268 synthesized
      - 7,115 own cells
      - 65.6%
+   * - :doc:`release_1_1`, first trial
+     - manuka_rast (ECO)
+     - final database; 17 pins over the slew limit, hold missed
+     - +11.7 (flow)
+     - 0
+     - -2.4 (flow)
+     - 0
+     - 0
+     - 39,768 synthesized
+     - --
+     - --
+   * - :doc:`release_1_1` (release 1.1)
+     - manuka_rast (ECO)
+     - GDS, SIGNOFF PASS with ``--record``
+     - +13.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 39,768 synthesized
+     - 7,156 own cells
+     - 65.6%

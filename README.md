@@ -9,7 +9,51 @@ to back in two pixel lanes. Pixels leave on a 64-bit AXI4-Stream. The top
 `manuka_rast` also carries the feature extractor's 512-bit bus from west to
 east and holds the AXI4-Lite configuration registers.
 
-![top of release 1.0 (run N) after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_n_route.png)
+![top of release 1.1 after the ECO and routing: signal and clock wires on M2 to M7](runs/manuka_rast_release_1_1_route.png)
+
+## Release 1.1
+
+Release 1.1 is revision 0x02 of the block: `ID` reads 0x4D520002, whose
+low byte is the revision, and `STATUS[4]` ROW_RANGE flags a band on row 30
+or 31 ('Manuka-RAST interface', section 'Revision 0x02'). It was made as a
+functional ECO on release 1.0's routed top, with 25 spare groups placed in
+the same ECO ('Manuka-RAST specification', sections 'Revision 0x02' and
+'Spare cells'). The partition is release 1.0's, and its database, views
+and sign-off stand. Record: `runs/release_1_1.rst`.
+
+Release 1.0's RTL, model, testbench, constraints and flow are unchanged,
+so `make signoff` still rebuilds release 1.0. The change to RTL, model,
+cases and tests is the set of patches in `eco/`, which `make eco-src`
+applies to a copy in `build/eco/src`. The ECO stages (`eco/eco.mk`)
+synthesise the patched copy, find the changed and added registers by
+comparing it with release 1.0's netlist, copy their cones into release
+1.0's final database, remove the gates that went dead, place the new cells
+in free sites without moving a cell of the start, stitch the new registers
+into the nearest top chains, add the spares, reroute the nets whose pins
+changed and swap thresholds where the ECO's paths lost margin. Sign-off
+configuration `signoff/manuka_rast_eco.toml` has the top's locked limits,
+the patched copy's RTL and testbench, a `[frozen]` table whose start is
+release 1.0's final database, `equiv` against the resynthesised patched
+RTL, and the ECO's size as goals.
+
+Figures of the ECO'd top, from its sign-off with `--record` on the build
+described in the record (release 1.0's databases of run N and the ECO
+stages run by make):
+
+| Item | Release 1.0 (run N) | Release 1.1 |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks | **SIGNOFF PASS**, 30 checks with `--record` (frozen, equiv and goals included) |
+| setup, SS (func, mbist) | +13.9 ps | +13.1 ps |
+| hold, FF (func, mbist / shift) | +7.8 / +7.1 ps | +5.4 / +5.6 ps |
+| port skew, latency, skew | 36.7, 485.0, 108.3 ps | 37.4, 485.6, 109.6 ps |
+| IR drop, power | 1.30%, 186.84 mW | 1.30%, 186.85 mW |
+| cells added, removed, moved, resized | -- | 364 (goal 364), 24 (24), 0 (0), 0 (10) |
+| nets rerouted, routed wire | -- | 401 (goal 440), 642,675 um (+1,982 um, +0.3%) |
+| registers, scan flops, chains | 7,219, 23,635, 256 to 361 | 7,222, 23,638, 256 to 362 (scan shift pass) |
+| flat timing, clock slew | +12.3 / +2.4 ps, 43.4 ps | +12.1 / +2.6 ps, 43.4 ps (pass) |
+| DRC, LVS | 0, pass | 0, pass |
+
+## Release 1.0
 
 **Release 1.0 is commit 71f15b3.** Both levels are signed off: `signoff`
 gives SIGNOFF PASS for the partition `tile_renderer` and the top
@@ -118,11 +162,28 @@ compare.
   views it ran by hand and then in `make check-views` of commit 01465c0
   in run N's clone (`runs/clean_build_n.rst`), not inside run N's
   `make signoff`.
-- Mutants: every survivor of both levels now has a test or an equivalence
-  proof. Four of the eight proofs rest on contracts read from the RTL and
-  not proved, and the proof of top survivor 14 holds only where
-  `mbist_en` rises during reset, which the interface does not ask for
-  (`runs/mutant_survivors.rst`).
+- Mutants: top survivor 14 (`tile_clock_gate`) is open. Under the
+  interface's rule for `mbist_en` (a BIST run may start with the core out
+  of reset) the mutant starts a partition's BIST controller a cycle early
+  when `mbist_en` rises while that partition's clock gate is closed, so no
+  equivalence proof exists; a test would have to fix `mbist_done`'s
+  latency to the cycle, which the interface leaves free. The input
+  contracts of the proofs of tile survivors 27, 29 and 103 are now proved
+  on the units that drive them; one BIST rule of the interface (no tile in
+  a partition during BIST) stays an assumption (`runs/mutant_survivors.rst`).
+- Release 1.1 was built on release 1.0's databases of run N (copied, with
+  identical inputs), not by one `make signoff-1.1` from a clean checkout,
+  which takes about seven hours; the ECO stages, its sign-off, the own
+  checks and the views ran by make on that build (`runs/release_1_1.rst`).
+- Release 1.1's hold margin is thinner than release 1.0's: +5.4 ps at FF
+  in func and mbist and +5.6 ps in shift (release 1.0: +7.8 and +7.1 ps),
+  and flat timing reads +2.6 ps of hold in shift at FF.
+- The ECO's change finder (`eco/eco_diff.py`) compares 15,219 of 16,358
+  register, macro and port inputs over every combination of their cones'
+  inputs and the other 1,139 over random patterns only; a miss there would
+  fail sign-off's equivalence check, which passes on release 1.1.
+- The spare groups are in the top only; the partition and the full flow
+  get spares at the next full build.
 - The partition's latency (271 ps of the top's 485 ps) was not reduced.
 - The flow limits fanout to 64 at placement, but one signal net of run N
   (net12764, driven by the BUFx10 place12765 that placement inserted)
@@ -143,6 +204,7 @@ compare.
 | `tests/unit`, `tests/xcheck` | unit benches and the four-state check after reset |
 | `constraints` | SDC of each level, by mode (`func`, `shift`, `mbist`) |
 | `flow` | Yosys and OpenROAD scripts, one a stage, driven by `flow/flow.mk` |
+| `eco` | release 1.1: the patches of revision 0x02, the change finder and the ECO stages on release 1.0's top |
 | `signoff` | sign-off configurations and the specification's locked limits |
 | `doc` | specification, interface, arithmetic, design review |
 | `runs` | run table and records |
@@ -158,7 +220,7 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases, unit benches, sign-off's lock, design and bench groups at both levels, mutants, coverage, the early constraint checks at both levels, and the partition through global placement with its floorplan checks. The groups run side by side on `CI_CORES` cores (`.ci/run` gives it the machine's, at most 16), each with its log in `build/ci` |
+| `make ci` | the test command: model tests, generated cases, unit benches, sign-off's lock, design and bench groups at both levels, mutants, coverage, release 1.1's unit benches, bench, coverage and mutants on the patched copy, the early constraint checks at both levels, and the partition through global placement with its floorplan checks. The groups run side by side on `CI_CORES` cores (`.ci/run` gives it the machine's, at most 16), each with its log in `build/ci` |
 | `make place` | both levels through placement (`build/<level>/3_place.odb`) |
 | `make bench` | the top-level testbench at both levels through `signoff` |
 | `make mutants` | sign-off's mutant analysis of the bench |
@@ -166,6 +228,10 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make release` | `signoff run --release` at both levels on the build that `make signoff` left, after its recorded figures are committed |
 | `make views` | the hand-off views of both levels from the final databases: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models (func and shift, one corner a session) and the power and IR report |
 | `make check-views` | the top's functional models against its routed netlist at each corner (80 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
+| `make eco-src` | release 1.1's patched copy of the RTL, model, cases, testbench and unit benches in `build/eco/src` |
+| `make eco-bench`, `make eco-coverage`, `make eco-mutants` | sign-off's bench, coverage and mutant groups of release 1.1 on the patched copy, as CI runs them |
+| `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | release 1.1 from a clean checkout: `make signoff` (release 1.0), the patched copy, its synthesis, the ECO stages (`build/eco/manuka_rast`), the sign-off of `signoff/manuka_rast_eco.toml` (exit status in `build/eco/signoff/manuka_rast.status`), the own checks on the ECO'd top (`make eco-checks`) and its views with their check (`make eco-views`) |
+| `make eco-release` | `signoff run --release` of release 1.1, after its recorded figures are committed |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
 `build/` is a scratch folder and is never committed.
