@@ -113,6 +113,12 @@ minutes at 10 jobs (drc the longest, 3,240 s)::
   PASS  goals        7 of 7 items passed, 0 s
   SIGNOFF PASS manuka_rast_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The release bars then passed on the same build, in 64 minutes at 8
+jobs, with the 25 recorded figures compared::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS manuka_rast_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Equivalence proved 7,223 registers' next states, 636 outputs and 1,188
 macro inputs equal to the patched synthesis. The [frozen] figures and the
 goals set from the change's size:
@@ -177,7 +183,17 @@ targets        SLVT 1.7% at the top, layers and floorplan pass            1 min
 scan shift     84 chains, 23,638 scan flops, 256 to 362 a chain, pass     7 min
 flat timing    setup +12.1 ps (SS), hold +2.6 ps (shift, FF), pass        14 min
 clock slew     43.4 ps at SS on every tree pin, every mode, pass          12 min
+MBIST          28 SRAMs, 5,120 enables each, ``mbist_done`` after 5,126   16 min
+               cycles, pass
+power          idle 8.3% and one partition 31.8% of 70.30 mW, no SRAM     56 min
+               enable in the three waiting partitions, pass
 =============  =========================================================  ======
+
+The views were written from the ECO'd database and checked
+(``make eco-views``): the functional models agree with the routed
+netlist on 80 arcs at each of SS, TT and FF, and the feed-through's
+shares pass at each corner, least margin 55.8 ps at SS (the block's share
+to ``ftw_ready``, 507.2 ps of 563; release 1.0: 505.5 ps).
 
 The first flat-timing run failed on 50 unclocked registers, the spare
 flops, whose clock is tied low; the check now counts spare flops apart

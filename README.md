@@ -13,6 +13,22 @@ east and holds the AXI4-Lite configuration registers.
 
 ## Release 1.1
 
+**Release 1.1 is commit 3284928.** Its top gives SIGNOFF PASS with its
+`[frozen]` configuration, with `--record` (30 checks) and with the
+release bars (`signoff run --release`, 31 checks, 25 recorded figures
+compared), and every own check and the views check pass on it. The
+partition's sign-off is release 1.0's and stands. Commit 3284928 holds
+the ECO's recorded figures and every script that made and checked the
+build; later commits change only documents and run records. The build
+behind these figures is release 1.0's run N with the ECO stages run on it
+by make; one `make signoff-1.1` from a clean checkout was not run (see
+open items).
+
+Release 1.0 builds with `make -j3 signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=8 JOBS=8` and release 1.1 with `make -j3 signoff-1.1` and the
+same arguments; `make release` and `make eco-release` run their release
+bars afterwards.
+
 Release 1.1 is revision 0x02 of the block: `ID` reads 0x4D520002, whose
 low byte is the revision, and `STATUS[4]` ROW_RANGE flags a band on row 30
 or 31 ('Manuka-RAST interface', section 'Revision 0x02'). It was made as a
@@ -36,13 +52,13 @@ the patched copy's RTL and testbench, a `[frozen]` table whose start is
 release 1.0's final database, `equiv` against the resynthesised patched
 RTL, and the ECO's size as goals.
 
-Figures of the ECO'd top, from its sign-off with `--record` on the build
-described in the record (release 1.0's databases of run N and the ECO
-stages run by make):
+Figures of the ECO'd top, from its sign-off with `--record` and its own
+checks on the build described in the record (release 1.0's databases of
+run N and the ECO stages run by make):
 
 | Item | Release 1.0 (run N) | Release 1.1 |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks | **SIGNOFF PASS**, 30 checks with `--record` (frozen, equiv and goals included) |
+| sign-off | SIGNOFF PASS, 29 checks; release bars pass | **SIGNOFF PASS**, 30 checks with `--record` (frozen, equiv and goals included); release bars pass (31 checks) |
 | setup, SS (func, mbist) | +13.9 ps | +13.1 ps |
 | hold, FF (func, mbist / shift) | +7.8 / +7.1 ps | +5.4 / +5.6 ps |
 | port skew, latency, skew | 36.7, 485.0, 108.3 ps | 37.4, 485.6, 109.6 ps |
@@ -51,6 +67,8 @@ stages run by make):
 | nets rerouted, routed wire | -- | 401 (goal 440), 642,675 um (+1,982 um, +0.3%) |
 | registers, scan flops, chains | 7,219, 23,635, 256 to 361 | 7,222, 23,638, 256 to 362 (scan shift pass) |
 | flat timing, clock slew | +12.3 / +2.4 ps, 43.4 ps | +12.1 / +2.6 ps, 43.4 ps (pass) |
+| MBIST, power ratios (idle, one partition) | pass, 8.3% / 31.7% | pass (5,126 cycles), 8.3% / 31.8% of 70.30 mW |
+| views check, feed-through shares | pass, least margin 57.5 ps | pass at SS, TT and FF, least margin 55.8 ps |
 | DRC, LVS | 0, pass | 0, pass |
 
 ## Release 1.0
