@@ -140,7 +140,8 @@ Figures come from run N (`runs/clean_build_n.rst`), release 1.0: both
 levels' sign-off with `--record` in the clean clone (rows in
 `runs/signoff.csv`), and the own checks on the same databases with
 sign-off's parasitics. Earlier runs' figures follow where they help to
-compare.
+compare. Release 1.1's top has its own figures in the table of the
+section above; its partition is this one.
 
 | Target | Limit | Partition `tile_renderer` | Top `manuka_rast` | Run |
 |---|---|---|---|---|
