@@ -220,6 +220,9 @@ release bars and power check running on the same machine::
   == mutants passed after 877 s (exit 0), log in build/ci/mutants.log
   ci: 14 passed, 0 failed
 
+On a clean clone of 0697d0d, with the machine otherwise idle, CI passed
+in 10 min 57 s (release 1.1's mutants 626 s, the longest group).
+
 How it was built, and what was not run
 --------------------------------------
 
