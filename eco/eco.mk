@@ -97,7 +97,7 @@ eco-route: $(ECO)/$(TOP)/5_route.odb
 eco-final: $(ECO)/$(TOP)/6_final.gds
 
 # Sign-off groups of release 1.1 that need only the patched sources
-.PHONY: eco-bench eco-coverage eco-mutants eco-checks eco-views eco-release signoff-1.1
+.PHONY: eco-bench eco-coverage eco-mutants eco-checks eco-views eco-release eco-1.1 signoff-1.1
 eco-bench: eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(JOBS) --out $(ECO)/signoff/$(TOP)_eco.bench
 
@@ -114,17 +114,21 @@ $(ECO)/signoff/$(TOP).status: $(ECO)/$(TOP)/6_final.gds $(ECO)/$(TOP)/1_synth.v 
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) -j $(JOBS) --out $(ECO)/signoff/$(TOP); \
 	echo $$? > $@
 
-# The own checks on the ECO'd top and release 1.0's partition, one at a
-# time as in make signoff. The partition's parasitics are its sign-off's.
-eco_checks := checks-targets checks-scan checks-mbist checks-power checks-timing checks-slew
+# The own checks on the ECO'd top and release 1.0's partition. The
+# netlists come first; then the MBIST and power checks, which share one
+# gate-level build of the bench, run one after the other beside the rest.
+# The partition's parasitics are its sign-off's.
+eco_checks_sim := checks-mbist checks-power
+eco_checks_rest := checks-targets checks-scan checks-timing checks-slew
+eco_check = $(MAKE) -f checks/checks.mk $(1) BUILD=$(ECO) CHECKS_OUT=$(ECO)/checks CHECKS_BENCH=$(ECO_SRC)/tb/manuka_tb.sv
 eco-checks: $(ECO)/$(TOP)/6_final.gds
 	mkdir -p $(ECO)/signoff
 	ln -sfn ../../signoff/$(PARTITION) $(ECO)/signoff/$(PARTITION)
 	status=0; \
-	for check in $(eco_checks); do \
-		$(MAKE) -f checks/checks.mk $$check BUILD=$(ECO) CHECKS_OUT=$(ECO)/checks \
-			CHECKS_BENCH=$(ECO_SRC)/tb/manuka_tb.sv || status=1; \
-	done; \
+	$(call eco_check,checks-netlists) || status=1; \
+	( sim=0; for check in $(eco_checks_sim); do $(call eco_check,$$check) || sim=1; done; exit $$sim ) & sim_pid=$$!; \
+	for check in $(eco_checks_rest); do $(call eco_check,$$check) || status=1; done; \
+	wait $$sim_pid || status=1; \
 	exit $$status
 
 # Hand-off views of the ECO'd top and their check; release 1.0's layout
@@ -135,12 +139,28 @@ eco-views: $(ECO)/$(TOP)/6_final.gds
 eco-release:
 	signoff run signoff/$(TOP)_eco.toml --release -j $(JOBS) --out $(ECO)/signoff/$(TOP).release
 
-# Release 1.1 from a clean checkout: release 1.0's build and sign-off,
-# then the patched copy, the ECO, its sign-off, the own checks and the
-# views. Every step runs; the target fails if any of them did.
+# Release 1.1 from a clean checkout. First release 1.0's flow to the GDS
+# of both levels, the partition's sign-off and views, and the patched
+# copy's synthesis and difference. Then two makes side by side, which
+# write no file in common: release 1.0's top sign-off, own checks and
+# views (make signoff, its output in $(BUILD)/signoff-1.0.log), and the
+# ECO with its sign-off, own checks and views (make eco-1.1). Every step
+# runs; the target fails if any of them did.
 signoff-1.1:
 	status=0; \
-	$(MAKE) signoff || status=1; \
+	$(MAKE) $(BUILD)/$(TOP)/6_final.gds $(call signoff_status,$(PARTITION)) views-$(PARTITION) \
+		$(ECO)/$(TOP)/eco_patch.txt || status=1; \
+	echo "signoff-1.1: release 1.0's sign-off, checks and views beside the ECO, log in $(BUILD)/signoff-1.0.log"; \
+	$(MAKE) signoff > $(BUILD)/signoff-1.0.log 2>&1 & base_pid=$$!; \
+	$(MAKE) eco-1.1 || status=1; \
+	wait $$base_pid || status=1; \
+	grep "^signoff: \|^SIGNOFF\|^make.*Error" $(BUILD)/signoff-1.0.log; \
+	exit $$status
+
+# The ECO'd top from release 1.0's final databases: the ECO stages, the
+# sign-off of the ECO configuration, the own checks and the views
+eco-1.1:
+	status=0; \
 	$(MAKE) $(ECO)/signoff/$(TOP).status || status=1; \
 	echo "signoff: $(TOP)_eco exit status $$(cat $(ECO)/signoff/$(TOP).status)"; \
 	test "$$(cat $(ECO)/signoff/$(TOP).status)" = 0 || status=1; \
