@@ -204,11 +204,22 @@ section above; its partition is this one.
 - The spare groups are in the top only; the partition and the full flow
   get spares at the next full build.
 - The partition's latency (271 ps of the top's 485 ps) was not reduced.
-- The flow limits fanout to 64 at placement, but one signal net of run N
-  (net12764, driven by the BUFx10 place12765 that placement inserted)
-  has 96 loads, as in runs L and M. Sign-off's electrical check passes
-  with no pin over a slew or capacitance limit (neither Liberty nor the
-  SDC limits fanout); why the flow's limit left this net was not traced.
+- The flow limits fanout to 64 at placement, but three signal nets of
+  run N keep more loads from placement to the final database: net12764
+  (96 loads, driven by the BUFx10 place12765), net15517 (66) and net15523
+  (65), all in the feed-through's enable and data paths. Timing-driven
+  global placement buffered the east feed-through's enable net (511 OR2
+  loads in synthesis) with no fanout limit set, and left place12765 with
+  96 loads in a column of the preplaced feed-through registers 0.9 um
+  wide. Placement's repair sees the three nets over the limit but splits
+  none of them: the resizer divides a group of loads only where their box
+  is over 1 um in both directions (RepairDesign.cc of the public
+  OpenROAD source, which the installed build's debug trace of this net
+  follows). No later stage checks fanout. Sign-off's electrical check
+  passes, since no pin is over a slew or capacitance limit and neither
+  Liberty nor the SDC limits fanout. Found by reading run N's databases
+  at each stage and tracing `repair_design` on place12765 in a scratch
+  session; the flow was not changed.
 - SRAM power and the SRAMs' typical-only timing are estimates, and so are
   the power total and the IR drop that rest on them.
 
@@ -249,7 +260,7 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make check-views` | the top's functional models against its routed netlist at each corner (80 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
 | `make eco-src` | release 1.1's patched copy of the RTL, model, cases, testbench and unit benches in `build/eco/src` |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | sign-off's bench, coverage and mutant groups of release 1.1 on the patched copy, as CI runs them |
-| `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | release 1.1 from a clean checkout: `make signoff` (release 1.0), the patched copy, its synthesis, the ECO stages (`build/eco/manuka_rast`), the sign-off of `signoff/manuka_rast_eco.toml` (exit status in `build/eco/signoff/manuka_rast.status`), the own checks on the ECO'd top (`make eco-checks`) and its views with their check (`make eco-views`) |
+| `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | release 1.1 from a clean checkout: both levels to GDS, the partition's sign-off and views, the patched copy and its synthesis; then, side by side, the rest of `make signoff` (release 1.0's top sign-off, own checks and views, output in `build/signoff-1.0.log`) and `make eco-1.1`: the ECO stages (`build/eco/manuka_rast`), the sign-off of `signoff/manuka_rast_eco.toml` (exit status in `build/eco/signoff/manuka_rast.status`), the own checks on the ECO'd top (`make eco-checks`, MBIST and power beside the others) and its views with their check (`make eco-views`) |
 | `make eco-release` | `signoff run --release` of release 1.1, after its recorded figures are committed |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
