@@ -230,9 +230,10 @@ The build folder was a copy of run N's (hard links, dates set equal, so
 make found every release 1.0 stage up to date; the inputs of those stages
 are the same at this commit). The ECO stages, the ECO's sign-off, the own
 checks and the views ran by make targets on it, in that order, as
-``make signoff-1.1`` runs them. ``make signoff-1.1`` was not run as one
-target from a clean checkout, which would take about seven hours (run N's
-3 h 53 min, then about 4 hours of ECO, sign-off, checks and views). The
+``make signoff-1.1`` runs them. Run P (:doc:`release_1_1_clean`) later
+ran ``make signoff-1.1`` from a clean checkout, rebuilt the same
+databases byte for byte and passed the three sign-offs with every
+recorded figure unchanged; it was stopped during the own checks. The
 own checks' partition parasitics came from the partition's flow
 extraction (``6_final.spef``), since the copied sign-off parasitics carry
 the same date as the database.

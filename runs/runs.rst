@@ -352,3 +352,14 @@ routing, so they are not measured yet.
      - 39,768 synthesized
      - 7,156 own cells
      - 65.6%
+   * - :doc:`release_1_1_clean` (run P)
+     - manuka_rast (ECO)
+     - GDS from a clean checkout, SIGNOFF PASS with ``--record``, stopped during the own checks
+     - +13.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 39,768 synthesized
+     - 7,156 own cells
+     - 65.6%

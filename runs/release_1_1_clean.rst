@@ -1,0 +1,93 @@
+Clean build of release 1.1 (run P)
+==================================
+
+Run P is ``make signoff-1.1`` of commit cc86481 from an empty build
+folder, in a clean clone next to the locked limits::
+
+  make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8
+
+Commit cc86481 has the build inputs of release 1.1 (3284928). It changes
+only the order in which ``signoff-1.1`` runs its steps: once both levels
+are written to GDS, release 1.0's top sign-off, own checks and views
+(``make signoff``) run beside the ECO, its sign-off, own checks and views
+(``make eco-1.1``), and the ECO's MBIST and power checks run beside its
+other checks. Before, ``signoff-1.1`` ran ``make signoff`` first (run N's
+two parts took 3 h 0 min and 2 h 57 min) and the ECO only after it.
+
+The run started at 22:09:07 UTC. Release 1.1's sign-off passed 5 h
+40 min in, at 03:49:13. Soon after, the end of the working session
+stopped the run, during the own checks of both releases, so it has no
+duration of its own yet. Giving the same command again in the same clone
+runs the rest, since make finds every finished stage up to date.
+
+Timeline
+--------
+
+=============================================  ============  ===========
+Step                                           Finished      Since start
+=============================================  ============  ===========
+partition to GDS and its views                 22:50         0 h 41 min
+partition sign-off, ``--record``, PASS         23:21         1 h 12 min
+top to GDS                                     01:09         3 h 0 min
+ECO routed (``eco_top``, beside 1.0's top      02:22         4 h 13 min
+sign-off)
+ECO'd top to GDS                               02:28         4 h 19 min
+release 1.0 top sign-off, ``--record``, PASS   02:33         4 h 24 min
+release 1.1 sign-off, ``--record``, PASS       03:49         5 h 40 min
+=============================================  ============  ===========
+
+The ECO stages, from the top's GDS to the ECO'd top's, took 79 minutes
+beside release 1.0's top sign-off (60 in release 1.1's first build), and
+that sign-off took 84 minutes beside them (60 in run N). Release 1.1's
+sign-off took 81 minutes at 8 jobs beside release 1.0's own checks (54 at
+10 jobs in the first build), drc the longest at 4,849 s.
+
+Same results as before
+----------------------
+
+Every file compared came out byte for byte equal to run N's or to
+release 1.1's first build: the final netlists and DEFs of both levels,
+the top's scan record, the patched synthesis, the ECO's patch, and the
+ECO'd top's netlist, DEF, scan record, threshold swap and layout picture.
+The lines that each stage prints equal those of the earlier runs::
+
+  eco: before, setup -62.7 ps, hold 2.3 ps
+  eco_diff: 75 cells in 7 cones, 3 new registers, 85 leaf nets
+  eco: spare reach, every register within 28.4 um of a spare group
+  eco: 226 nets to route again
+  eco_timing: 1 swaps, setup 13.1 to 13.1 ps, hold 2.0 to 5.4 ps
+  eco_timing: 0 pins over the slew limit, 0 over the capacitance limit
+
+Sign-off ran with ``--record`` at every level, and ``runs/signoff.csv``
+in the clone was left unchanged, so each recorded figure equals the
+committed one::
+
+  SIGNOFF PASS tile_renderer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS manuka_rast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS manuka_rast_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  PASS  frozen       7 of 7 items passed, 320 s
+  PASS  drc          3 of 3 items passed, 4849 s
+  PASS  goals        7 of 7 items passed, 0 s
+
+=============================  ============  ============  ============
+Figure                         Partition     Top, 1.0      Top, 1.1
+=============================  ============  ============  ============
+setup slack, SS                +25.1 ps      +13.9 ps      +13.1 ps
+hold slack, FF                 +7.1 ps       +7.1 ps       +5.4 ps
+IR drop                        0.24%         1.30%         1.30%
+power on the workload          38.75 mW      186.84 mW     186.85 mW
+routed wire                    183,736 um    640,693 um    642,675 um
+=============================  ============  ============  ============
+
+The layout pictures are the committed ones, equal byte for byte:
+
+.. image:: manuka_rast_release_1_1_route.png
+
+What was not run
+----------------
+
+When the run was stopped, the own checks of both releases (flat timing,
+clock slew, scan shift, MBIST, power ratios, layout targets) and the
+views with their check had not finished, so run P does not yet confirm
+them. Their figures in the README come from release 1.1's first build,
+whose databases equal run P's.

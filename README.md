@@ -19,10 +19,14 @@ release bars (`signoff run --release`, 31 checks, 25 recorded figures
 compared), and every own check and the views check pass on it. The
 partition's sign-off is release 1.0's and stands. Commit 3284928 holds
 the ECO's recorded figures and every script that made and checked the
-build; later commits change only documents and run records. The build
-behind these figures is release 1.0's run N with the ECO stages run on it
-by make; one `make signoff-1.1` from a clean checkout was not run (see
-open items).
+build; later commits change only documents, run records and the order in
+which `make signoff-1.1` runs its steps. The figures below come from
+release 1.0's run N with the ECO stages run on it by make. Run P, `make
+signoff-1.1` of commit cc86481 from a clean checkout
+(`runs/release_1_1_clean.rst`), rebuilt both levels and the ECO'd top
+byte for byte equal to them and gave SIGNOFF PASS with `--record` at the
+partition, release 1.0's top and release 1.1's top, with every recorded
+figure unchanged. It was stopped during the own checks (see open items).
 
 Release 1.0 builds with `make -j3 signoff SIGNOFF_ARGS=--record
 FLOW_THREADS=8 JOBS=8` and release 1.1 with `make -j3 signoff-1.1` and the
@@ -190,10 +194,14 @@ section above; its partition is this one.
   contracts of the proofs of tile survivors 27, 29 and 103 are now proved
   on the units that drive them; one BIST rule of the interface (no tile in
   a partition during BIST) stays an assumption (`runs/mutant_survivors.rst`).
-- Release 1.1 was built on release 1.0's databases of run N (copied, with
-  identical inputs), not by one `make signoff-1.1` from a clean checkout,
-  which takes about seven hours; the ECO stages, its sign-off, the own
-  checks and the views ran by make on that build (`runs/release_1_1.rst`).
+- Run P, `make signoff-1.1` from a clean checkout, passed release 1.1's
+  sign-off 5 h 40 min in and was then stopped by the end of a working
+  session. By then every layout stage and the three sign-offs had
+  passed; the own checks of both releases and the views had not
+  finished, so they are not confirmed on run P's build (its databases
+  equal those on which they pass), and the run has no duration of its
+  own yet. The same command in the same clone runs the rest
+  (`runs/release_1_1_clean.rst`).
 - Release 1.1's hold margin is thinner than release 1.0's: +5.4 ps at FF
   in func and mbist and +5.6 ps in shift (release 1.0: +7.8 and +7.1 ps),
   and flat timing reads +2.6 ps of hold in shift at FF.
