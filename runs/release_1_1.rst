@@ -232,8 +232,9 @@ are the same at this commit). The ECO stages, the ECO's sign-off, the own
 checks and the views ran by make targets on it, in that order, as
 ``make signoff-1.1`` runs them. Run P (:doc:`release_1_1_clean`) later
 ran ``make signoff-1.1`` from a clean checkout, rebuilt the same
-databases byte for byte and passed the three sign-offs with every
-recorded figure unchanged; it was stopped during the own checks. The
+databases byte for byte, passed the three sign-offs with every recorded
+figure unchanged, and passed the own checks and the views check with the
+same figures. The
 own checks' partition parasitics came from the partition's flow
 extraction (``6_final.spef``), since the copied sign-off parasitics carry
 the same date as the database.

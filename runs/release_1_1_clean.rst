@@ -15,26 +15,41 @@ other checks. Before, ``signoff-1.1`` ran ``make signoff`` first (run N's
 two parts took 3 h 0 min and 2 h 57 min) and the ECO only after it.
 
 The run started at 22:09:07 UTC. Release 1.1's sign-off passed 5 h
-40 min in, at 03:49:13. Soon after, the end of the working session
-stopped the run, during the own checks of both releases, so it has no
-duration of its own yet. Giving the same command again in the same clone
-runs the rest, since make finds every finished stage up to date.
+40 min in, at 03:49:13. Soon after, at about 03:50, the end of the
+working session stopped the run during the own checks of both releases.
+The same command in the same clone, started at 04:04:11, found every
+finished stage up to date (the GDS of both levels, the three sign-offs'
+status files, the partition's views and the ECO's databases), ran the
+own checks of both releases and both tops' views with their check, and
+exited 0 at 06:24:33.
+
+Run P therefore ran in two parts, of 5 h 41 min and 2 h 20 min, 8 h 1 min
+together. The second part ran again from their start the own checks that
+the first had begun (release 1.0's from 02:33, release 1.1's from 03:49),
+so an uninterrupted run takes less than the sum: about 7 h 50 min by the
+step times below, an estimate and not a measured duration.
 
 Timeline
 --------
 
-=============================================  ============  ===========
-Step                                           Finished      Since start
-=============================================  ============  ===========
-partition to GDS and its views                 22:50         0 h 41 min
-partition sign-off, ``--record``, PASS         23:21         1 h 12 min
-top to GDS                                     01:09         3 h 0 min
-ECO routed (``eco_top``, beside 1.0's top      02:22         4 h 13 min
-sign-off)
-ECO'd top to GDS                               02:28         4 h 19 min
-release 1.0 top sign-off, ``--record``, PASS   02:33         4 h 24 min
-release 1.1 sign-off, ``--record``, PASS       03:49         5 h 40 min
-=============================================  ============  ===========
+==============================================  ============  ============
+Step                                            Finished      Since start
+==============================================  ============  ============
+partition to GDS and its views                  22:50         0 h 41 min
+partition sign-off, ``--record``, PASS          23:21         1 h 12 min
+top to GDS                                      01:09         3 h 0 min
+ECO routed, beside 1.0's top sign-off           02:22         4 h 13 min
+ECO'd top to GDS                                02:28         4 h 19 min
+release 1.0 top sign-off, ``--record``, PASS    02:33         4 h 24 min
+release 1.1 sign-off, ``--record``, PASS        03:49         5 h 40 min
+run stopped during the own checks               03:50         5 h 41 min
+second part started, same command               04:04         --
+release 1.1 own checks, PASS                    06:04         +2 h 0 min
+release 1.1 views and their check, PASS         06:13         +2 h 9 min
+release 1.0 own checks, PASS                    06:13         +2 h 9 min
+release 1.0 views and their check, PASS         06:25         +2 h 20 min
+``make`` exits 0                                06:25         +2 h 20 min
+==============================================  ============  ============
 
 The ECO stages, from the top's GDS to the ECO'd top's, took 79 minutes
 beside release 1.0's top sign-off (60 in release 1.1's first build), and
@@ -83,11 +98,41 @@ The layout pictures are the committed ones, equal byte for byte:
 
 .. image:: manuka_rast_release_1_1_route.png
 
-What was not run
-----------------
+Own checks and views
+--------------------
 
-When the run was stopped, the own checks of both releases (flat timing,
-clock slew, scan shift, MBIST, power ratios, layout targets) and the
-views with their check had not finished, so run P does not yet confirm
-them. Their figures in the README come from release 1.1's first build,
-whose databases equal run P's.
+The second part ran the own checks and the views of both releases on run
+P's databases. Every one passed, and each report file equals that of the
+earlier builds (release 1.0's checks of run N, release 1.1's of its first
+build) apart from dates, run times and folder names. The one other line,
+``flat_timing: 0 spare flops without a clock``, is new in release 1.0's
+flat timing report, since the check gained it with the spare cells after
+run N had run it. The views' Liberty, LEF, netlist, SDC and parasitics
+files equal the earlier ones apart from the dates in their headers.
+
+==========================  =====================================  =====================================
+Own check                   Release 1.0 top                        Release 1.1 top (ECO)
+==========================  =====================================  =====================================
+layout targets              pass, 52,226 top cells, SLVT 1.7%      pass, 52,566 top cells, SLVT 1.7%
+scan shift                  pass, 84 chains, 256 to 361 a chain    pass, 84 chains, 23,638 scan flops,
+                                                                   256 to 362 a chain
+flat timing                 pass, hold in shift at FF +2.4 ps      pass, setup +12.1 ps at SS, hold in
+                                                                   shift at FF +2.6 ps
+clock slew                  pass                                   pass
+MBIST                       pass                                   pass, 28 SRAMs, 5,120 enables each,
+                                                                   ``mbist_done`` after 5,126 cycles
+power ratios                pass, 8.3% and 31.7% of 70.296 mW      pass, 8.3% and 31.8% of 70.304 mW
+views check                 pass at SS, TT and FF                  pass at SS, TT and FF, least share
+                                                                   margin 55.8 ps (ready at SS)
+==========================  =====================================  =====================================
+
+The output of both makes is kept outside the repository; these are the
+lines they print for release 1.1's feed-through shares at SS and its
+power ratios::
+
+  feed_shares: ss block's share to ftw_ready: 507.2 ps (<= 563), worst pin ftw_ready ok
+  feed_shares: ss PASS
+  power: full load 70.304 mW
+  power: idle / full load 0.083 (limit 0.15)
+  power: one_partition / full load 0.318 (limit 0.40)
+  power: PASS

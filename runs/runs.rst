@@ -354,7 +354,7 @@ routing, so they are not measured yet.
      - 65.6%
    * - :doc:`release_1_1_clean` (run P)
      - manuka_rast (ECO)
-     - GDS from a clean checkout, SIGNOFF PASS with ``--record``, stopped during the own checks
+     - GDS from a clean checkout, SIGNOFF PASS with ``--record``, own checks and views pass; two parts, 5 h 41 min and 2 h 20 min
      - +13.1
      - 0
      - +5.4

@@ -24,9 +24,11 @@ which `make signoff-1.1` runs its steps. The figures below come from
 release 1.0's run N with the ECO stages run on it by make. Run P, `make
 signoff-1.1` of commit cc86481 from a clean checkout
 (`runs/release_1_1_clean.rst`), rebuilt both levels and the ECO'd top
-byte for byte equal to them and gave SIGNOFF PASS with `--record` at the
-partition, release 1.0's top and release 1.1's top, with every recorded
-figure unchanged. It was stopped during the own checks (see open items).
+byte for byte equal to them, gave SIGNOFF PASS with `--record` at the
+partition, release 1.0's top and release 1.1's top with every recorded
+figure unchanged, and passed every own check and the views check of both
+releases with the same figures. It ran in two parts, 5 h 41 min and
+2 h 20 min (see open items).
 
 Release 1.0 builds with `make -j3 signoff SIGNOFF_ARGS=--record
 FLOW_THREADS=8 JOBS=8` and release 1.1 with `make -j3 signoff-1.1` and the
@@ -194,14 +196,12 @@ section above; its partition is this one.
   contracts of the proofs of tile survivors 27, 29 and 103 are now proved
   on the units that drive them; one BIST rule of the interface (no tile in
   a partition during BIST) stays an assumption (`runs/mutant_survivors.rst`).
-- Run P, `make signoff-1.1` from a clean checkout, passed release 1.1's
-  sign-off 5 h 40 min in and was then stopped by the end of a working
-  session. By then every layout stage and the three sign-offs had
-  passed; the own checks of both releases and the views had not
-  finished, so they are not confirmed on run P's build (its databases
-  equal those on which they pass), and the run has no duration of its
-  own yet. The same command in the same clone runs the rest
-  (`runs/release_1_1_clean.rst`).
+- Run P, `make signoff-1.1` from a clean checkout, has no uninterrupted
+  duration: the end of a working session stopped it 5 h 41 min in, during
+  the own checks, and the same command in the same clone finished the
+  rest in 2 h 20 min, running those checks again from their start. An
+  uninterrupted run is estimated at about 7 h 50 min from the steps'
+  times, not measured (`runs/release_1_1_clean.rst`).
 - Release 1.1's hold margin is thinner than release 1.0's: +5.4 ps at FF
   in func and mbist and +5.6 ps in shift (release 1.0: +7.8 and +7.1 ps),
   and flat timing reads +2.6 ps of hold in shift at FF.
@@ -268,7 +268,7 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make check-views` | the top's functional models against its routed netlist at each corner (80 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
 | `make eco-src` | release 1.1's patched copy of the RTL, model, cases, testbench and unit benches in `build/eco/src` |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | sign-off's bench, coverage and mutant groups of release 1.1 on the patched copy, as CI runs them |
-| `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | release 1.1 from a clean checkout: both levels to GDS, the partition's sign-off and views, the patched copy and its synthesis; then, side by side, the rest of `make signoff` (release 1.0's top sign-off, own checks and views, output in `build/signoff-1.0.log`) and `make eco-1.1`: the ECO stages (`build/eco/manuka_rast`), the sign-off of `signoff/manuka_rast_eco.toml` (exit status in `build/eco/signoff/manuka_rast.status`), the own checks on the ECO'd top (`make eco-checks`, MBIST and power beside the others) and its views with their check (`make eco-views`) |
+| `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | release 1.1 from a clean checkout: both levels to GDS, the partition's sign-off and views, the patched copy and its synthesis; then, side by side, the rest of `make signoff` (release 1.0's top sign-off, own checks and views, output in `build/signoff-1.0.log`) and `make eco-1.1`: the ECO stages (`build/eco/manuka_rast`), the sign-off of `signoff/manuka_rast_eco.toml` (exit status in `build/eco/signoff/manuka_rast.status`), the own checks on the ECO'd top (`make eco-checks`, MBIST and power beside the others) and its views with their check (`make eco-views`); run P took 5 h 41 min and 2 h 20 min in two parts on 15 cores |
 | `make eco-release` | `signoff run --release` of release 1.1, after its recorded figures are committed |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
