@@ -46,7 +46,6 @@ coverage:
 include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
-include eco/eco.mk
 
 # The top's bump feed points, from its power grid stage; the committed copy
 # has to match the grid that sign-off reads
@@ -112,13 +111,13 @@ release:
 # CI: the groups side by side, each with its log in build/ci. The
 # partition's placement and the top's synthesis are built once, ahead of
 # the two groups that read them. The flow and its early checks are the
-# longest chain, so they get their threads first, and the mutants of
-# release 1.0 and of release 1.1's patched copy share the rest of CI_CORES.
+# longest chain, so they get their threads first and mutants most of the
+# rest of CI_CORES.
 CI_CORES ?= $(JOBS)
 ci_share = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
 CI_FLOW_THREADS = $(call ci_share,$(CI_CORES) / 3)
 CI_BENCH_JOBS = $(call ci_share,$(CI_CORES) / 5)
-CI_MUTANT_JOBS = $(call ci_share,($(CI_CORES) - $(CI_FLOW_THREADS)) / 2)
+CI_MUTANT_JOBS = $(call ci_share,$(CI_CORES) - $(CI_FLOW_THREADS))
 ci_make = $(MAKE) --no-print-directory
 
 # The generated table is brought up to date first, so that the flow never
@@ -132,11 +131,6 @@ ci:
 		'bench: $(ci_make) bench JOBS=$(CI_BENCH_JOBS)' \
 		'coverage: $(ci_make) coverage JOBS=$(CI_BENCH_JOBS)' \
 		'mutants: $(ci_make) mutants JOBS=$(CI_MUTANT_JOBS)' \
-		'eco-src: $(ci_make) eco-src' \
-		'eco-unit<eco-src: bash $(ECO_SRC)/tests/unit/run.sh' \
-		'eco-bench<eco-src: $(ci_make) eco-bench JOBS=$(CI_BENCH_JOBS)' \
-		'eco-coverage<eco-src: $(ci_make) eco-coverage JOBS=$(CI_BENCH_JOBS)' \
-		'eco-mutants<eco-src: $(ci_make) eco-mutants JOBS=$(CI_MUTANT_JOBS)' \
 		'flow: $(ci_make) -j 2 gpl-$(PARTITION) synth-$(TOP) FLOW_THREADS=$(CI_FLOW_THREADS)' \
 		'early<flow: $(ci_make) early JOBS=$(CI_CORES)' \
 		'ci-flow<flow: $(ci_make) ci-flow FLOW_THREADS=$(CI_FLOW_THREADS)'

@@ -20,8 +20,6 @@ CHECKS_TOP_DB := $(BUILD)/manuka_rast/$(CHECKS_TOP_STAGE).odb
 CHECKS_PARTITION_NETLIST := $(CHECKS_OUT)/netlists/$(CHECKS_STAGE)/tile_renderer.v
 CHECKS_TOP_NETLIST := $(CHECKS_OUT)/netlists/$(CHECKS_TOP_STAGE)/manuka_rast.v
 CHECKS_PARTITION_VIEW := $(BUILD)/tile_renderer/views/tile_renderer_{corner}.lib
-# The testbench that the MBIST and power checks run on the netlists
-CHECKS_BENCH ?= tb/manuka_tb.sv
 
 # Parasitics. {CORNER} stands for SS, TT or FF. A routed level takes
 # sign-off's extraction, one SPEF a corner, where it is newer than the
@@ -76,11 +74,11 @@ checks-scan: checks-netlists
 
 # Memory BIST and power share one gate-level build of the bench
 checks-mbist: checks-netlists
-	CHECKS_BENCH=$(CHECKS_BENCH) $(PYTHON) checks/mbist_netlist.py --top-netlist $(CHECKS_TOP_NETLIST) \
+	$(PYTHON) checks/mbist_netlist.py --top-netlist $(CHECKS_TOP_NETLIST) \
 		--partition-netlist $(CHECKS_PARTITION_NETLIST) --sim $(CHECKS_OUT)/power/sim --out $(CHECKS_OUT)/mbist
 
 checks-power: checks-netlists
-	CHECKS_BENCH=$(CHECKS_BENCH) $(PYTHON) checks/power.py --top-netlist $(CHECKS_TOP_NETLIST) --partition-netlist $(CHECKS_PARTITION_NETLIST) \
+	$(PYTHON) checks/power.py --top-netlist $(CHECKS_TOP_NETLIST) --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 		--top-spef $(call checks_spef,$(CHECKS_TOP_SPEF),TT) \
 		--partition-spef $(call checks_spef,$(CHECKS_PARTITION_SPEF),TT) $(CHECKS_CLOCKS) --out $(CHECKS_OUT)/power
 

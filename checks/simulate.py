@@ -123,9 +123,7 @@ def build_flat(top_netlist, partition_netlist, folder):
     """The bench on both levels' netlists under the activity wrapper. The
     binary is kept while it is newer than every source."""
     here = os.path.dirname(os.path.abspath(__file__))
-    # Release 1.1's checks run the patched copy's testbench
-    bench = [os.path.join(here, "sram_enable_counter.sv"), os.path.join(here, "activity_tb.sv"),
-             os.environ.get("CHECKS_BENCH", "tb/manuka_tb.sv")]
+    bench = [os.path.join(here, "sram_enable_counter.sv"), os.path.join(here, "activity_tb.sv"), "tb/manuka_tb.sv"]
     binary = os.path.join(folder, "obj", "activity_tb")
     inputs = [top_netlist, partition_netlist, os.path.join(here, "simulate.py"), SEQUENTIAL_MODELS] + bench + SRAM_MODELS
     if os.path.exists(binary) and all(os.path.getmtime(binary) > os.path.getmtime(p) for p in inputs):

@@ -14,6 +14,11 @@ from manuka import ifloat
 from manuka.band import render_stream
 from manuka.exptable import EXP, round_half_up
 from manuka.formats import (
+    BLOCK_ID,
+    REVISION,
+    STATUS_LIST_OVF,
+    STATUS_ROW_RANGE,
+    STATUS_TABLE_OVF,
     Config,
     Pixel,
     Record,
@@ -26,6 +31,7 @@ from manuka.formats import (
     pack_header,
     pack_pixel,
     pack_record,
+    row_out_of_range,
     unpack_header,
     unpack_pixel,
     unpack_record,
@@ -413,3 +419,67 @@ def test_list_overflow():
     assert band.counts[19] == 256 and band.list_ovf[19] and not band.list_ovf[18]
     assert band.list_dropped[19] == band.list_dropped[20] == 45
     assert not band.table_ovf
+
+
+# Revision 0x02: ID and STATUS.ROW_RANGE
+
+def test_block_id():
+    assert BLOCK_ID == 0x4D520002
+    assert REVISION == BLOCK_ID & 0xFF == 0x02
+    assert BLOCK_ID >> 8 == 0x4D520001 >> 8
+
+
+def test_rows_out_of_range():
+    assert [row for row in range(64) if row_out_of_range(row)] == [30, 31, 62, 63]
+
+
+def row_beat(row: int) -> int:
+    """A small Gaussian at the centre of tile column 19 of the row."""
+    y = (16 * row + 8 - 240) * 2.0 / 512
+    return make_beat((0.0, y, 2.0), UNIT_COV, 255, (9, 9, 9))
+
+
+@pytest.mark.parametrize("row", [0, 29, 30, 31])
+def test_row_range_empty_band(row):
+    result = render_stream([(0, make_tuser(row, null=True), 1)])
+    band = result.bands[0]
+    assert band.row == row and band.row_range == (row >= 30)
+    assert result.status == (STATUS_ROW_RANGE if row >= 30 else 0)
+    assert sorted(band.tiles) == list(range(40))
+
+
+@pytest.mark.parametrize("row", [29, 30, 31])
+def test_row_range_band_is_rendered(row):
+    beats = [(row_beat(row), make_tuser(row), 0), (row_beat(row), make_tuser(row), 1)]
+    band = render_stream(beats).bands[0]
+    assert band.row_range == (row >= 30)
+    assert len(band.records) == 2 and band.counts[19] == 2
+    assert band.tiles[19] != band.tiles[0]
+
+
+def test_row_range_first_beat_only():
+    later = [
+        (0, make_tuser(5, null=True), 0),
+        (row_beat(5), make_tuser(31), 0),
+        (row_beat(5), make_tuser(30, keyframe=True), 1),
+    ]
+    result = render_stream(later)
+    assert not result.bands[0].row_range and result.status == 0
+    assert result.bands[0].counts[19] == 2
+
+    leading_null = [(0, make_tuser(30, null=True), 0), (row_beat(30), make_tuser(3), 1)]
+    band = render_stream(leading_null).bands[0]
+    assert band.row == 30 and band.row_range and len(band.records) == 1
+
+
+def test_row_range_pending_and_other_flags():
+    beats = [(0, make_tuser(2, null=True), 1), (row_beat(31), make_tuser(31), 0)]
+    result = render_stream(beats)
+    assert not result.bands[0].row_range
+    assert result.pending_beats == 1 and result.pending_row_range and result.row_range
+
+    beat = make_beat((0.0, 1.03125, 2.0), UNIT_COV, 255, (9, 9, 9))
+    crowded = [(beat, make_tuser(31), 0)] * 300 + [(beat, make_tuser(31), 1)]
+    result = render_stream(crowded)
+    assert result.status == STATUS_LIST_OVF | STATUS_ROW_RANGE
+    assert not result.status & STATUS_TABLE_OVF

@@ -38,7 +38,8 @@ module manuka_tb;
   localparam logic [7:0] ADDR_TMIN = 8'h20;
   localparam logic [7:0] ADDR_STATUS = 8'h24;
   localparam logic [7:0] ADDR_COUNT = 8'h28;
-  localparam logic [31:0] BLOCK_ID = 32'h4D52_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4D52_0002;
+  localparam logic [31:0] ROW_RANGE = 32'h10;
 
   // Band states
   localparam int UNSENT = 0;
@@ -233,6 +234,10 @@ module manuka_tb;
     return int'(band_memory[band + 1][55:40]);
   endfunction
 
+  function automatic bit band_row_range(input int band);
+    return band_memory[band + 1][202];
+  endfunction
+
   function automatic int band_max_count(input int band);
     return int'(band_memory[band + 1][200:192]);
   endfunction
@@ -283,8 +288,13 @@ module manuka_tb;
 
   // Values of the RW registers after every completed write, by index 2 to 8
   logic [31:0] register_value [9];
-  logic [1:0] status_expect;
+  // Sticky STATUS flags: [2] ROW_RANGE, [1] LIST_OVF, [0] TABLE_OVF
+  logic [2:0] status_expect;
   bit count_known;
+
+  function automatic logic [4:0] status_word();
+    return {status_expect[2], 2'b00, status_expect[1:0]};
+  endfunction
 
   task automatic registers_to_default();
     for (int i = 0; i < 9; i++) begin
@@ -403,6 +413,9 @@ module manuka_tb;
       if (i == 0) begin
         band_accepted[band] = 1'b1;
         band_accept_cycle[band] = cycle;
+        if (band_row_range(band)) begin
+          status_expect[2] = 1'b1;
+        end
         if (band_keyframe(band)) begin
           keyframes_started++;
         end
@@ -538,7 +551,7 @@ module manuka_tb;
         if (band_tiles[tile_band_now] == COLUMNS) begin
           band_state[tile_band_now] = DONE;
           band_done_cycle[tile_band_now] = cycle;
-          status_expect = status_expect | band_flags(tile_band_now);
+          status_expect = status_expect | {1'b0, band_flags(tile_band_now)};
         end
       end
     end
@@ -631,7 +644,7 @@ module manuka_tb;
     feed_first_after_reset = -1;
     feed_queue.delete();
     feed_cycles.delete();
-    status_expect = 2'b00;
+    status_expect = 3'b000;
     count_known = 1'b0;
   endtask
 
@@ -797,7 +810,7 @@ module manuka_tb;
       register_value[index] = value & register_mask(index);
     end
     if (index == 9 && strobes[0]) begin
-      status_expect = status_expect & ~data[1:0];
+      status_expect = status_expect & ~{data[4], data[1:0]};
     end
   endtask
 
@@ -1040,6 +1053,28 @@ module manuka_tb;
     axil_last_rdata = axil_rdata;
   end
 
+  // Edges of the last read address taken and of the last write's effect,
+  // numbered as cycle counts them
+  longint ctl_edge_cycle;
+  longint last_read_edge;
+  longint last_write_edge;
+  logic bvalid_sampled;
+
+  always @(posedge ctl_clk) begin
+    ctl_edge_cycle = cycle;
+    if (axil_arvalid && axil_arready) begin
+      last_read_edge = cycle;
+    end
+    if (axil_bvalid && !bvalid_sampled) begin
+      last_write_edge = cycle - 2;
+    end
+    bvalid_sampled = axil_bvalid;
+  end
+
+  function automatic bit is_ctl_edge(input longint label);
+    return ((label - ctl_edge_cycle) % 2) == 0;
+  endfunction
+
   // Memory BIST outputs stay low while mbist_en is low
   int bist_idle_edges;
 
@@ -1093,8 +1128,8 @@ module manuka_tb;
     end
     wait_cycles(40);
     read_register(ADDR_STATUS, data);
-    if (data[3:0] != {2'b00, status_expect}) begin
-      error($sformatf("STATUS reads %h at the end, expected %h", data, status_expect));
+    if (data[4:0] != status_word()) begin
+      error($sformatf("STATUS reads %h at the end, expected %h", data, status_word()));
     end
     if (count_known) begin
       read_register(ADDR_COUNT, data);
@@ -1120,6 +1155,62 @@ module manuka_tb;
     end
     for (int b = 0; b < band_total; b++) begin
       wait_band(b);
+    end
+  endtask
+
+  // STATUS.ROW_RANGE trials on empty bands. An idle projection unit takes a
+  // first beat a fixed number of cycles after it is presented, so one band
+  // measures that delay and the next is placed by it against ctl_clk.
+  int first_beat_delay;
+
+  task automatic send_measured(input int band);
+    longint presented;
+    presented = cycle;
+    send_band(band);
+    first_beat_delay = int'(band_accept_cycle[band] - presented);
+  endtask
+
+  // Returns at a falling edge of clk such that a first beat presented there
+  // is taken on a rising edge of ctl_clk (on_ctl_edge set) or between two
+  task automatic align_first_beat(input bit on_ctl_edge);
+    while (is_ctl_edge(cycle + first_beat_delay) != on_ctl_edge) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // STATUS read at the first ctl_clk edge after the edge that takes the
+  // band's first beat; the flag shows from the second clk edge after it
+  task automatic read_after_first_beat(input int band, output int offset);
+    logic [31:0] data;
+    send_measured(band);
+    read_register(ADDR_STATUS, data);
+    offset = int'(last_read_edge - band_accept_cycle[band]);
+    if (data[4] != (offset >= 2)) begin
+      error($sformatf("STATUS.ROW_RANGE reads %0b %0d clk edges after the first beat of row %0d",
+                      data[4], offset, band_row(band)));
+    end
+  endtask
+
+  // A ROW_RANGE clear that takes effect lag clk edges after the edge that
+  // takes the band's first beat; the beat wins over a clear in its own cycle
+  task automatic clear_at_first_beat(input int band, input int lag);
+    bit done;
+    longint planned;
+    align_first_beat(lag % 2 == 0);
+    planned = cycle + first_beat_delay;
+    fork
+      send_band(band);
+      begin
+        wait_cycles(first_beat_delay + lag - 2);
+        axil_write(ADDR_STATUS, ROW_RANGE, 4'h1, 0, done);
+      end
+    join
+    if (band_accept_cycle[band] != planned || last_write_edge != planned + lag) begin
+      error($sformatf("bench: first beat taken at %0d and clear at %0d, planned %0d and %0d",
+                      band_accept_cycle[band], last_write_edge, planned, planned + lag));
+    end
+    if (lag == 0) begin
+      status_expect[2] = 1'b1;
     end
   endtask
 
@@ -1181,7 +1272,7 @@ module manuka_tb;
     initial_reset();
     read_identity(lanes);
     wait_cycles(500);
-    expect_register(ADDR_STATUS, 32'd0, 32'hF);
+    expect_register(ADDR_STATUS, 32'd0, 32'h1F);
     send_all();
     check_end();
     wait_cycles(200);
@@ -1202,6 +1293,8 @@ module manuka_tb;
 
   task automatic run_empty();
     int lanes;
+    int first_offset;
+    int second_offset;
     initial_reset();
     read_identity(lanes);
     for (int b = 0; b < 3; b++) begin
@@ -1210,6 +1303,7 @@ module manuka_tb;
     for (int b = 0; b < 3; b++) begin
       wait_band(b);
     end
+    expect_register(ADDR_STATUS, 32'h0, ROW_RANGE);
 
     // Empty tiles drain while px_tready is held low. Both pixel buffers are
     // free once an empty tile has been handed on, so which one the next tile
@@ -1223,9 +1317,29 @@ module manuka_tb;
     end
     px_mode = READY_HIGH;
     send_band(5);
-    for (int b = 3; b < band_total; b++) begin
+    for (int b = 3; b < 6; b++) begin
       wait_band(b);
     end
+
+    // ROW_RANGE from empty bands: row 29 leaves it low, and rows 30 and 31
+    // set it, each read once at either phase of ctl_clk after the first beat
+    send_band(6);
+    wait_band(6);
+    expect_register(ADDR_STATUS, 32'h0, ROW_RANGE);
+    read_after_first_beat(7, first_offset);
+    wait_band(7);
+    expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
+    write_register(ADDR_STATUS, ROW_RANGE);
+    expect_register(ADDR_STATUS, 32'h0, ROW_RANGE);
+    align_first_beat(!is_ctl_edge(band_accept_cycle[7]));
+    read_after_first_beat(8, second_offset);
+    $display("NOTE STATUS read %0d and %0d clk edges after the first beats of rows 30 and 31",
+             first_offset, second_offset);
+    if (first_offset + second_offset != 3 || first_offset * second_offset != 2) begin
+      error($sformatf("bench: STATUS read %0d and %0d clk edges after a first beat, not 1 and 2",
+                      first_offset, second_offset));
+    end
+    wait_band(8);
     check_end();
   endtask
 
@@ -1457,29 +1571,51 @@ module manuka_tb;
   endtask
 
   // Each band's configuration is written while the previous band streams,
-  // after its first beat was accepted.
+  // after its first beat was accepted. The last four bands are empty, on
+  // rows 28 to 31, and have the reset configuration.
   task automatic run_config();
     int lanes;
+    int configured;
+    bit done;
     initial_reset();
     read_identity(lanes);
     check_register_map();
     axil_random_ready = 1'b1;
+    configured = band_total - 4;
     prepare_config(0);
     check_registers();
-    for (int b = 0; b < band_total; b++) begin
+    for (int b = 0; b < configured; b++) begin
       start_band(b);
       wait_accepted(b);
-      if (b + 1 < band_total) begin
+      if (b + 1 < configured) begin
         prepare_config(b + 1);
       end
       while (stream_busy) begin
         @(negedge clk);
       end
     end
-    for (int b = 0; b < band_total; b++) begin
+    for (int b = 0; b < configured; b++) begin
       wait_band(b);
     end
     check_registers();
+
+    // ROW_RANGE against clears: one in the first beat's own cycle loses and
+    // one a cycle later wins; without byte enable 0 a write clears nothing
+    send_band(configured);
+    wait_band(configured);
+    send_measured(configured + 1);
+    wait_band(configured + 1);
+    expect_register(ADDR_STATUS, 32'h0, ROW_RANGE);
+    clear_at_first_beat(configured + 2, 0);
+    wait_band(configured + 2);
+    expect_register(ADDR_STATUS, ROW_RANGE, 32'h1F);
+    axil_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hE, 0, done);
+    expect_register(ADDR_STATUS, ROW_RANGE, 32'h1F);
+    write_register(ADDR_STATUS, ROW_RANGE);
+    expect_register(ADDR_STATUS, 32'h0, 32'h1F);
+    clear_at_first_beat(configured + 3, 1);
+    wait_band(configured + 3);
+    expect_register(ADDR_STATUS, 32'h0, ROW_RANGE);
     check_end();
   endtask
 
@@ -1820,7 +1956,7 @@ module manuka_tb;
     join
     feed_mode = FEED_RANDOM;
     check_registers();
-    expect_register(ADDR_STATUS, 32'h0, 32'hB);
+    expect_register(ADDR_STATUS, 32'(status_word()), 32'h1B);
   endtask
 
   task automatic ctl_reset_episode(input int phase);
@@ -1830,6 +1966,7 @@ module manuka_tb;
     apply_reset(1'b0, 1'b1, CTL_RESET_CYCLES);
     first_cycle_access(CTL_READY_CYCLES);
     check_registers();
+    expect_register(ADDR_STATUS, 32'(status_word()), ROW_RANGE);
   endtask
 
   task automatic random_reads();
@@ -1865,12 +2002,18 @@ module manuka_tb;
     px_mode = READY_RANDOM;
     px_percent = 85;
 
+    // Row 30 sets ROW_RANGE ahead of the core reset, which must clear it
+    prepare_config(21);
+    send_band(21);
+    wait_band(21);
+    expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
+
     // Core reset with bands, pixels and feed-through beats in flight; the
-    // first band has overflowed the table, and the flag must be lost.
+    // first band has overflowed the table, and the flags must be lost.
     prepare_config(0);
     send_band(0);
     wait_cycles(200);
-    expect_register(ADDR_STATUS, 32'h5, 32'h7);
+    expect_register(ADDR_STATUS, 32'h15, 32'h17);
     start_band(1);
     while (!(band_tiles[0] >= 3 && in_tile && tile_beat > 40 && tile_beat < 200
              && feed_queue.size() > 0)) begin
@@ -1882,6 +2025,15 @@ module manuka_tb;
     end
     wait_band(2);
     px_mode = READY_HIGH;
+
+    // Row 31 sets ROW_RANGE again for the AXI4-Lite resets below, which must
+    // keep it. A clear is written first, while the flag is low, so that the
+    // first of those resets follows an odd number of ROW_RANGE clears.
+    write_register(ADDR_STATUS, ROW_RANGE);
+    prepare_config(22);
+    send_band(22);
+    wait_band(22);
+    expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
 
     // AXI4-Lite reset alone in mid-band; the band keeps its configuration
     $display("NOTE cycle %0d: AXI4-Lite reset in mid-band", cycle);
@@ -1903,6 +2055,7 @@ module manuka_tb;
     join
     wait_band(4);
     check_registers();
+    expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
     px_mode = READY_RANDOM;
 
     // Minimum-length resets from a random start; the first cuts a band's
@@ -2003,6 +2156,11 @@ module manuka_tb;
       error($sformatf("no case files for %s under tests/cases", test_name));
       finish_run();
     end
+    if (band_memory[0][223:216] != BLOCK_ID[7:0]) begin
+      error($sformatf("case files under %s are for revision %0d, not %0d", folder,
+                      band_memory[0][223:216], BLOCK_ID[7:0]));
+      finish_run();
+    end
     band_total = int'(band_memory[0][15:0]);
   endtask
 
@@ -2080,10 +2238,15 @@ module manuka_tb;
     core_release_cycle = 0;
     ctl_release_cycle = 0;
     bist_idle_edges = 0;
+    ctl_edge_cycle = 0;
+    last_read_edge = -1;
+    last_write_edge = -1;
+    bvalid_sampled = 1'b0;
+    first_beat_delay = 0;
     reset_epoch = 0;
     keyframes_started = 0;
     beats_accepted = 0;
-    status_expect = 2'b00;
+    status_expect = 3'b000;
     count_known = 1'b1;
     registers_to_default();
     for (int r = 0; r < 32; r++) begin

@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
 from manuka.band import gather, render_stream  # noqa: E402
-from manuka.formats import Config, unpack_record  # noqa: E402
+from manuka.formats import REVISION, Config, unpack_record  # noqa: E402
 from manuka.ifloat import if_to_fix  # noqa: E402
 from manuka.project import project, project_trace  # noqa: E402
 from manuka.render import composite_tile, splat_alpha, tile_order  # noqa: E402
@@ -49,6 +49,7 @@ DESCRIPTOR = (
     ("tmin", 176, 10),
     ("max_count", 192, 9),
     ("early", 201, 1),
+    ("row_range", 202, 1),
 )
 
 RUN_HEADER = (
@@ -56,6 +57,7 @@ RUN_HEADER = (
     ("beats", 16, 16),
     ("tiles", 32, 16),
     ("splat_tiles", 48, 16),
+    ("revision", 216, 8),
     ("format", 224, 16),
     ("magic", 240, 16),
 )
@@ -90,6 +92,13 @@ CFG_3 = Config(znear=0x0100, bg=0x00FF00, tmin=0x040)
 
 # Runs
 
+def empty_band(row: int, rng, config: Config = Config()) -> Band:
+    """One null beat, whose data would be drawn if it were taken as a Gaussian."""
+    band = Band(row, config=config)
+    band.add_null(scenes.decoy(band, rng))
+    return band
+
+
 def run_workload(rng):
     """Three dense bands: every tile holds at least 64 splats and no pixel stops early."""
     bands = []
@@ -115,7 +124,8 @@ def run_idle(rng):
 
 
 def run_resets(rng):
-    """Bands in the order that the resets run uses them, each on the row of its index."""
+    """Bands in the order that the resets run uses them, each on the row of its
+    index, then empty bands on rows 30 and 31, which set STATUS.ROW_RANGE."""
     bands = []
 
     # Core reset in mid-traffic, the first band overflowing the table
@@ -158,6 +168,8 @@ def run_resets(rng):
         band = Band(len(bands))
         scenes.scatter(band, rng, 5)
         bands.append(band)
+
+    bands += [empty_band(row, rng) for row in (30, 31)]
     return bands, {}
 
 
@@ -173,8 +185,8 @@ def run_empty(rng):
         band.add_null(scenes.decoy(band, rng))
         bands.append(band)
 
-    # The beats after the first carry another row and a keyframe bit, which
-    # only the first beat of a band may set.
+    # The beats after the first carry other rows, 30 and 31 among them, and a
+    # keyframe bit, which only the first beat of a band may set.
     inner = Band(2, keyframe=True)
     inner.add_null(scenes.decoy(inner, rng))
     scenes.scatter(inner, rng, 1)
@@ -183,7 +195,7 @@ def run_empty(rng):
     scenes.scatter(inner, rng, 2)
     inner.add_null(scenes.decoy(inner, rng))
     for i in range(1, len(inner.beats)):
-        inner.overrides[i] = (17, i == 3)
+        inner.overrides[i] = ((17, 30, 31)[i % 3], i == 3)
     bands.append(inner)
 
     sparse = Band(3)
@@ -198,6 +210,9 @@ def run_empty(rng):
     leading.add_null(scenes.decoy(leading, rng))
     scenes.scatter(leading, rng, 4)
     bands.append(leading)
+
+    # Rows beside the edge of STATUS.ROW_RANGE
+    bands += [empty_band(row, rng) for row in (29, 30, 31)]
     return bands, {}
 
 
@@ -430,6 +445,9 @@ def run_config(rng):
                 band.add(tdata)
         rng.shuffle(band.beats)
         bands.append(band)
+
+    # STATUS.ROW_RANGE against clears written around the first beat
+    bands += [empty_band(row, rng) for row in (28, 29, 30, 31)]
     return bands, {}
 
 
@@ -547,6 +565,7 @@ def generate(name: str) -> dict:
             "znear": cfg.znear, "bg": cfg.bg, "tmin": cfg.tmin,
             "max_count": max(counts),
             "early": band.row in early_rows,
+            "row_range": model.row_range,
         }, DESCRIPTOR))
         first_beat += model.beats
         for column in range(COLUMNS):
@@ -561,6 +580,7 @@ def generate(name: str) -> dict:
         "beats": len(beats),
         "tiles": len(distinct),
         "splat_tiles": result.splat_tiles,
+        "revision": REVISION,
         "format": FORMAT,
         "magic": MAGIC,
     }, RUN_HEADER)

@@ -2,7 +2,16 @@
 
 from dataclasses import dataclass, field
 
-from .formats import TUSER_KEYFRAME, TUSER_NULL, Config, unpack_record
+from .formats import (
+    STATUS_LIST_OVF,
+    STATUS_ROW_RANGE,
+    STATUS_TABLE_OVF,
+    TUSER_KEYFRAME,
+    TUSER_NULL,
+    Config,
+    row_out_of_range,
+    unpack_record,
+)
 from .project import project
 from .render import render_tile
 
@@ -19,6 +28,7 @@ class BandResult:
     beats: int = 0
     gaussians: int = 0
     records: list = field(default_factory=list)       # splat-table contents, 128-bit words
+    row_range: bool = False                           # the first beat sets STATUS.ROW_RANGE
     table_ovf: bool = False
     table_dropped: int = 0
     tiles: dict = field(default_factory=dict)         # column -> 256 pixel words
@@ -31,6 +41,7 @@ class BandResult:
 class StreamResult:
     bands: list = field(default_factory=list)
     pending_beats: int = 0                            # beats after the last gs_tlast
+    pending_row_range: bool = False                   # their first beat set STATUS.ROW_RANGE
 
     @property
     def records(self) -> int:
@@ -43,6 +54,17 @@ class StreamResult:
     @property
     def list_ovf(self) -> bool:
         return any(any(band.list_ovf.values()) for band in self.bands)
+
+    @property
+    def row_range(self) -> bool:
+        return any(band.row_range for band in self.bands) or self.pending_row_range
+
+    @property
+    def status(self) -> int:
+        """Sticky STATUS flags that the stream leaves set, with no clear written."""
+        return ((STATUS_TABLE_OVF if self.table_ovf else 0)
+                | (STATUS_LIST_OVF if self.list_ovf else 0)
+                | (STATUS_ROW_RANGE if self.row_range else 0))
 
     @property
     def splat_tiles(self) -> int:
@@ -89,7 +111,8 @@ def render_stream(beats, cfg_per_band=None, render: bool = True) -> StreamResult
     cfg_per_band is one Config for every band, a list indexed by band, or a
     function of the band index (None means reset values). A band's first
     beat is the first beat of the stream or the first after a gs_tlast, and
-    beats after the last gs_tlast are counted as pending, not rendered.
+    beats after the last gs_tlast are counted as pending, not rendered. Only
+    a band's first beat, null or not, can set STATUS.ROW_RANGE.
     """
     result = StreamResult()
     band = None
@@ -99,6 +122,7 @@ def render_stream(beats, cfg_per_band=None, render: bool = True) -> StreamResult
                 row=tuser & 0x1F,
                 keyframe=bool(tuser & TUSER_KEYFRAME),
                 config=_config_for(cfg_per_band, len(result.bands)),
+                row_range=row_out_of_range(tuser & 0x1F),
             )
         band.beats += 1
 
@@ -120,4 +144,5 @@ def render_stream(beats, cfg_per_band=None, render: bool = True) -> StreamResult
 
     if band is not None:
         result.pending_beats = band.beats
+        result.pending_row_range = band.row_range
     return result

@@ -1,4 +1,4 @@
-"""Bus formats of the Manuka-RAST interface: beats, records, pixels, headers."""
+"""Bus formats of the Manuka-RAST interface: beats, records, pixels, headers, registers."""
 
 from dataclasses import dataclass
 from typing import NamedTuple
@@ -74,6 +74,15 @@ def unpack_beat(tdata: int) -> dict:
 
 def make_tuser(row: int, keyframe: bool = False, null: bool = False) -> int:
     return (row & 0x1F) | (TUSER_KEYFRAME if keyframe else 0) | (TUSER_NULL if null else 0)
+
+
+# Band rows 0 to 29 cover the keyframe; 30 and 31 lie below it
+BAND_ROWS = 30
+
+
+def row_out_of_range(row: int) -> bool:
+    """Whether a band row (gs_tuser[4:0]) sets STATUS.ROW_RANGE."""
+    return (row & 0x1F) >= BAND_ROWS
 
 
 # Splat record
@@ -214,3 +223,16 @@ def unpack_pixel(word: int) -> Pixel:
 
 def make_px_tuser(row: int, column: int, keyframe: bool) -> int:
     return (row & 0x1F) | (column << 5) | (int(bool(keyframe)) << 11)
+
+
+# Registers
+
+# ID: bits [7:0] are the revision, 0x01 in release 1.0
+REVISION = 0x02
+BLOCK_ID = 0x4D520000 | REVISION
+
+STATUS_TABLE_OVF = 1 << 0
+STATUS_LIST_OVF = 1 << 1
+STATUS_BUSY = 1 << 2
+STATUS_CORE_RESET = 1 << 3
+STATUS_ROW_RANGE = 1 << 4

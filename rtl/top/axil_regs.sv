@@ -47,8 +47,9 @@ module axil_regs #(
   input  logic        status_list_ovf,
   input  logic        status_busy,
   input  logic        status_core_reset,
+  input  logic        status_row_range,
   input  logic [31:0] count,
-  output logic [1:0]  clear_toggle
+  output logic [2:0]  clear_toggle
 );
 
   localparam logic [5:0] ADDR_ID     = 6'h00;
@@ -63,7 +64,7 @@ module axil_regs #(
   localparam logic [5:0] ADDR_STATUS = 6'h09;
   localparam logic [5:0] ADDR_COUNT  = 6'h0A;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D52_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4D52_0002;
   localparam logic [2:0]  LANE_COUNT = 3'(LANES);
 
   logic        enable_q;
@@ -193,9 +194,9 @@ module axil_regs #(
   // STATUS write 1 to clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_toggle <= 2'b00;
+      clear_toggle <= 3'b000;
     end else if (write_fire && (aw_addr_q == ADDR_STATUS) && w_strb_q[0]) begin
-      clear_toggle <= clear_toggle ^ w_data_q[1:0];
+      clear_toggle <= clear_toggle ^ {w_data_q[4], w_data_q[1:0]};
     end
   end
 
@@ -211,7 +212,7 @@ module axil_regs #(
       ADDR_ZNEAR: read_word = {16'd0, cfg_znear};
       ADDR_BG: read_word = {8'd0, cfg_bg};
       ADDR_TMIN: read_word = {22'd0, cfg_tmin};
-      ADDR_STATUS: read_word = {28'd0, status_core_reset, status_busy, status_list_ovf, status_table_ovf};
+      ADDR_STATUS: read_word = {27'd0, status_row_range, status_core_reset, status_busy, status_list_ovf, status_table_ovf};
       ADDR_COUNT: read_word = count;
       default: read_word = 32'd0;
     endcase

@@ -46,9 +46,10 @@ module dispatch (
   output logic              px_tlast,
   output logic [11:0]       px_tuser,
 
-  input  logic [1:0]        clear_toggle,
+  input  logic [2:0]        clear_toggle,
   output logic              status_table_ovf,
   output logic              status_list_ovf,
+  output logic              status_row_range,
   output logic              status_busy,
   output logic [31:0]       count,
   output logic              clock_request
@@ -134,9 +135,10 @@ module dispatch (
   logic [4:0][11:0]  chain_tuser;
 
   // Status
-  logic [1:0]        clear_seen_q;
-  logic [1:0]        clear;
+  logic [2:0]        clear_seen_q;
+  logic [2:0]        clear;
   logic              table_ovf_q;
+  logic              row_range_q;
   logic              list_ovf_q;
   logic [15:0]       tiles_sent_q;
   // Kept as a net, so that synthesis adds up the count ahead of px_tready,
@@ -553,22 +555,27 @@ module dispatch (
 
   // STATUS flags. A clear is ignored while the AXI4-Lite domain is in
   // reset, because its toggles return to zero there.
-  assign clear = (clear_toggle ^ clear_seen_q) & {2{!cfg_hold}};
+  assign clear = (clear_toggle ^ clear_seen_q) & {3{!cfg_hold}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_seen_q <= 2'b00;
+      clear_seen_q <= 3'b000;
       table_ovf_q <= 1'b0;
       list_ovf_q <= 1'b0;
+      row_range_q <= 1'b0;
     end else begin
       clear_seen_q <= clear_toggle;
       table_ovf_q <= (out_valid && write_overflow) || (table_ovf_q && !clear[0]);
       list_ovf_q <= (ovf_seen != 4'd0) || (list_ovf_q && !clear[1]);
+      // Revision 2: a band in row 30 or 31, taken in the cycle that
+      // counts keyframes
+      row_range_q <= (band_start && (band_row[4:1] == 4'hF)) || (row_range_q && !clear[2]);
     end
   end
 
   assign status_table_ovf = table_ovf_q;
   assign status_list_ovf = list_ovf_q;
+  assign status_row_range = row_range_q;
   assign status_busy = (filling_q != 2'd0) || (full_q != 2'd0) || (in_flight_q != 6'd0);
 
   // COUNT

@@ -74,7 +74,8 @@ module manuka_rast (
   logic [23:0]       cfg_bg;
   logic [9:0]        cfg_tmin;
   logic              cfg_hold;
-  logic [1:0]        clear_toggle;
+  logic [2:0]        clear_toggle;
+  logic              status_row_range;
   logic              status_table_ovf;
   logic              status_list_ovf;
   logic              status_busy;
@@ -178,6 +179,7 @@ module manuka_rast (
     .status_list_ovf   (status_list_ovf),
     .status_busy       (status_busy),
     .status_core_reset (!core_reset_n),
+    .status_row_range  (status_row_range),
     .count             (count),
     .clear_toggle      (clear_toggle)
   );
@@ -284,6 +286,7 @@ module manuka_rast (
     .clear_toggle     (clear_toggle),
     .status_table_ovf (status_table_ovf),
     .status_list_ovf  (status_list_ovf),
+    .status_row_range (status_row_range),
     .status_busy      (status_busy),
     .count            (count),
     .clock_request    (dispatch_request)

@@ -33,16 +33,17 @@ module axil_regs_tb;
   logic        status_list_ovf = 1'b0;
   logic        status_busy = 1'b0;
   logic        status_core_reset = 1'b0;
+  logic        status_row_range = 1'b0;
   logic [31:0] count = '0;
-  logic [1:0]  clear_toggle;
+  logic [2:0]  clear_toggle;
 
   int seed = 1;
   int stall_percent = 30;
   logic [31:0] model [11];
-  logic [1:0]  toggles;
+  logic [2:0]  toggles;
 
   localparam logic [31:0] RESET_VALUES [11] = '{
-    32'h4D52_0001, 32'd4, 32'h2000, 32'h2000, 32'h1400, 32'h0F00, 32'h0020, 32'h0, 32'h004, 32'h0, 32'h0
+    32'h4D52_0002, 32'd4, 32'h2000, 32'h2000, 32'h1400, 32'h0F00, 32'h0020, 32'h0, 32'h004, 32'h0, 32'h0
   };
   localparam logic [31:0] WRITE_MASK [11] = '{
     32'h0, 32'h0, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'h3FF, 32'h0, 32'h0
@@ -129,7 +130,7 @@ module axil_regs_tb;
       mask = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}} & WRITE_MASK[word];
       model[word] = (model[word] & ~mask) | (data & mask);
       if (word == 9 && strobes[0]) begin
-        toggles ^= data[1:0];
+        toggles ^= {data[4], data[1:0]};
       end
     end
   endtask
@@ -159,7 +160,7 @@ module axil_regs_tb;
     int word;
     word = int'(address[7:2]);
     if (word == 9) begin
-      return {28'd0, status_core_reset, status_busy, status_list_ovf, status_table_ovf};
+      return {27'd0, status_row_range, status_core_reset, status_busy, status_list_ovf, status_table_ovf};
     end else if (word == 10) begin
       return count;
     end else if (word < 11) begin
@@ -193,7 +194,7 @@ module axil_regs_tb;
     axil_wvalid <= 1'b0;
     axil_arvalid <= 1'b0;
     for (int i = 0; i < 11; i++) model[i] = RESET_VALUES[i];
-    toggles = 2'b00;
+    toggles = 3'b000;
     check_outputs();
     rst_n <= 1'b1;
   endtask
@@ -230,6 +231,7 @@ module axil_regs_tb;
       status_list_ovf = 1'($urandom);
       status_busy = 1'($urandom);
       status_core_reset = 1'($urandom);
+      status_row_range = 1'($urandom);
       count = $urandom;
       if ($urandom_range(0, 1) == 0) begin
         write(address, $urandom, 4'($urandom), $urandom_range(0, 2));
@@ -241,10 +243,11 @@ module axil_regs_tb;
 
     // W1C: strobe 0 needed, zeros and bits 2 and 3 do nothing
     write(8'h24, 32'h0000_000C, 4'hF, 0);
-    write(8'h24, 32'h0000_0003, 4'hE, 1);
+    write(8'h24, 32'h0000_0013, 4'hE, 1);
     write(8'h24, 32'h0000_0001, 4'h1, 2);
     write(8'h24, 32'h0000_0002, 4'h1, 0);
-    write(8'h24, 32'h0000_0003, 4'hF, 0);
+    write(8'h24, 32'h0000_0010, 4'h1, 1);
+    write(8'h24, 32'h0000_0013, 4'hF, 0);
     check_outputs();
 
     // A read that meets a write to the same register returns the old value

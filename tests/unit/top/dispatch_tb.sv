@@ -27,7 +27,7 @@ module dispatch_tb;
   logic [23:0]  cfg_bg = '0;
   logic [9:0]   cfg_tmin = '0;
   logic         cfg_hold = 1'b0;
-  logic [1:0]   clear_toggle = 2'b00;
+  logic [2:0]   clear_toggle = 3'b000;
   logic         px_tready = 1'b0;
 
   logic              core_clock;
@@ -64,6 +64,7 @@ module dispatch_tb;
   logic [11:0]       px_tuser;
   logic              status_table_ovf;
   logic              status_list_ovf;
+  logic              status_row_range;
   logic              status_busy;
   logic [31:0]       count;
   logic [3:0]        bist_fail;
@@ -135,6 +136,7 @@ module dispatch_tb;
     .clear_toggle     (clear_toggle),
     .status_table_ovf (status_table_ovf),
     .status_list_ovf  (status_list_ovf),
+    .status_row_range (status_row_range),
     .status_busy      (status_busy),
     .count            (count),
     .clock_request    (dispatch_request)
@@ -419,7 +421,7 @@ module dispatch_tb;
   endtask
 
   task automatic check_reset_state;
-    if (status_busy || status_table_ovf || status_list_ovf || count != 32'd0) $fatal(1, "status survives the core reset");
+    if (status_busy || status_table_ovf || status_list_ovf || status_row_range || count != 32'd0) $fatal(1, "status survives the core reset");
     if (tile_rec_valid != 4'd0 || tile_wake != 4'd0 || px_tvalid || tile_px_tready != 4'd0 && tile_px_tvalid != 4'd0) $fatal(1, "outputs active in reset");
     if (!bank_free) $fatal(1, "no bank free in reset");
   endtask
@@ -476,6 +478,7 @@ module dispatch_tb;
     check_count();
     if (!status_table_ovf) $fatal(1, "TABLE_OVF not set by 530 records");
     if (!status_list_ovf) $fatal(1, "LIST_OVF not set by 300 records in a tile");
+    if (!status_row_range) $fatal(1, "ROW_RANGE not set by the band on row 31");
     check_stopped();
     $display("five bands: %0d passes, %0d tiles", passes, tiles_received);
 
@@ -487,6 +490,10 @@ module dispatch_tb;
     clear_toggle[1] <= ~clear_toggle[1];
     repeat (6) @(negedge clk);
     if (status_list_ovf) $fatal(1, "LIST_OVF not cleared");
+    if (!status_row_range) $fatal(1, "ROW_RANGE cleared by another bit");
+    clear_toggle[2] <= ~clear_toggle[2];
+    repeat (6) @(negedge clk);
+    if (status_row_range) $fatal(1, "ROW_RANGE not cleared");
     check_stopped();
 
     // An overflow in the cycle of a clear wins
