@@ -4,7 +4,8 @@ Manuka-RAST design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits and mode changes, and
 the budgets. A second review added cases S1 to S3, a review at RTL freeze
-added R13 and R14, and the first routed tops added L1 to L3. Each row gives the failing
+added R13 and R14, the first routed tops added L1 to L3, and revision 0x02
+(STATUS.ROW_RANGE) added V1 to V3. Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Runs named ``+test=...`` are runs of the top-level testbench.
 
@@ -190,4 +191,29 @@ it. Runs named ``+test=...`` are runs of the top-level testbench.
      - The top's synthesis maps arrays word by word and keeps every RTL
        register.
      - sign-off's rtl check (run E; passes on run N)
-
+   * - V1
+     - Software clears ROW_RANGE with a write that takes effect at the very
+       edge that takes the first beat of a band on row 31. Without a rule
+       the flag could be lost, and the band would go unreported.
+     - moderate
+     - The band's first beat wins over the clear, as an overflow does for
+       TABLE_OVF and LIST_OVF, so the flag stays set. A clear at any later
+       edge clears it.
+     - ``+test=config``
+   * - V2
+     - A band on row 30 holds no Gaussian, so its only beat is a null beat,
+       which carries no record for the projection unit.
+     - minor
+     - ROW_RANGE reads the band row of a band's first beat, null or not, so
+       the empty band sets the flag like any other.
+     - ``+test=empty``
+   * - V3
+     - The clear of ROW_RANGE crosses as a toggle. After an odd number of
+       clears a reset of ``ctl_clk`` alone returns the toggle to zero,
+       which the dispatcher would take as one more clear.
+     - moderate
+     - The dispatcher ignores the toggles while the AXI4-Lite domain is in
+       reset and takes their value afterwards without a clear, as it does
+       for the other two flags. A reset of ``ctl_clk`` alone keeps the flag,
+       and ``rst_n`` clears it.
+     - ``+test=resets``

@@ -10,15 +10,18 @@ the Manuka-RAST interface document, and the design in the Manuka-RAST
 specification. This document gives what the chip needs to place, clock,
 supply, time and test the block.
 
-Release 1.1 (revision 0x02) is an ECO of release 1.0's top: ID reads
-0x4D520002 and STATUS gains ROW_RANGE, and nothing else at the ports
-changes. Its pins, pin order, outline, power grid, clock tree and the place
-of every release 1.0 cell are release 1.0's, apart from the three new
-registers on the tree's leaf nets and 24 gates of the old logic that were
-removed, and the partition is release 1.0's. The new cells are 75 gates,
-11 buffers and the three registers of the change and 25 spare groups in
-free sites. Its views are written from the
-ECO's database, and its sign-off figures are in the release 1.1 run record.
+The block's function is revision 0x02 (ID 0x4D520002, with STATUS.ROW_RANGE).
+Two releases have been handed off. Release 1.0 is revision 0x01, and
+release 1.1 is revision 0x02, made as an ECO of release 1.0's top, which
+changes nothing at the ports but the two registers. Release 1.1's pins, pin
+order, outline, power grid, clock tree and the place of every release 1.0
+cell are release 1.0's, apart from the three new registers on the tree's
+leaf nets and 24 gates of the old logic that were removed, and its
+partition is release 1.0's. The new cells are 75 gates, 11 buffers and the
+three registers of the change and 25 spare groups in free sites. Its views
+are written from the ECO's database, and its sign-off figures are in the
+release 1.1 run record. The next full build (release 1.2) starts from the
+revision 0x02 sources and will bring new figures for everything below.
 
 The figures below come from run N, the clean build of both levels that is
 release 1.0 and passed sign-off at both levels, and they stand in one

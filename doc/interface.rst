@@ -222,14 +222,11 @@ In the functional mode ``test_mode``, ``scan_en`` and ``mbist_en`` are low.
 Registers (AXI4-Lite)
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives revision 0x01 of the block, which is release 1.0. Revision
-0x02 changes ID and adds one STATUS flag, as the section Revision 0x02
-below describes.
-
 =======  =========  ====  ==========  ==========================================
 Offset   Name       Type  Reset       Fields
 =======  =========  ====  ==========  ==========================================
-0x00     ID         RO    0x4D520001  block identifier
+0x00     ID         RO    0x4D520002  [31:8] block identifier 0x4D5200,
+                                      [7:0] revision
 0x04     LANES      RO    LANES       [2:0] pixel lanes per partition
 0x08     FX         RW    0x2000      [15:0] focal length x, px, Q12.4
 0x0C     FY         RW    0x2000      [15:0] focal length y, px, Q12.4
@@ -238,10 +235,10 @@ Offset   Name       Type  Reset       Fields
 0x18     ZNEAR      RW    0x0020      [15:0] near plane, m, Q8.8
 0x1C     BG         RW    0x000000    [7:0] red, [15:8] green, [23:16] blue
 0x20     TMIN       RW    0x004       [9:0] termination threshold
-0x24     STATUS     RO/   0           [0] TABLE_OVF, [1] LIST_OVF (sticky,
-                    W1C               write 1 to clear), [2] BUSY (a band is
-                                      in flight), [3] CORE_RESET (the core
-                                      domain is in reset)
+0x24     STATUS     RO/   0           [0] TABLE_OVF, [1] LIST_OVF, [4]
+                    W1C               ROW_RANGE (sticky, write 1 to clear),
+                                      [2] BUSY (a band is in flight), [3]
+                                      CORE_RESET (the core domain is in reset)
 0x28     COUNT      RO    0           [15:0] tiles sent, [31:16] keyframes
                                       started (both wrap)
 =======  =========  ====  ==========  ==========================================
@@ -266,50 +263,38 @@ taken at the next ``ctl_clk`` edge may return them before or after the
 clear (the order is free, since the dispatcher's clock may first have to
 start), and a read taken at any later edge returns them cleared, unless a
 new event has set them again. A clear takes effect only with byte enable 0
-set. A reset of ``ctl_clk`` alone leaves the flags as they are. LIST_OVF is
-set by a dropped record in any partition.
+set. A reset of ``ctl_clk`` alone leaves the flags as they are, and
+``rst_n`` clears them. LIST_OVF is set by a dropped record in any
+partition.
+
+ROW_RANGE is set by the first beat of a band whose band row
+(``gs_tuser[4:0]``) is 30 or 31, the two rows below the keyframe. A null
+beat counts like any other, so an empty band sets the flag too. Only the
+first beat of a band is read, and a later beat with row 30 or 31 sets
+nothing. The band is projected and rendered like any other, and its tiles
+carry its row on ``px_tuser``. The flag is set one ``clk`` cycle after the
+edge that takes the band's first beat, in the same cycle in which COUNT
+counts a keyframe, and a read taken at the edge at which it is set returns
+it as it was. For example, with the beat taken at ``clk`` edge n, a read
+taken at edge n + 1 (when that edge is also a rising edge of ``ctl_clk``)
+returns the flag as it was before the band, and a read taken at edge n + 2
+returns it set. For this flag the event that beats a clear is the band's
+first beat, so a clearing write that takes effect at the edge that takes
+that beat leaves the flag set, and one that takes effect at any later edge
+clears it.
 
 COUNT counts a tile at the edge that takes its last beat on the pixel
 stream, and a keyframe one ``clk`` cycle after the edge that takes the
 first beat of a band with the keyframe bit. A read taken at the edge of
 the count returns the value before it.
 
-Revision 0x02
-~~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
-Release 1.1 is revision 0x02. It differs from revision 0x01 in the two
-registers below and nowhere else: the ports, the streams, the resets and
-the other registers are as described above.
-
-=======  =========  ====  ==========  ==========================================
-Offset   Name       Type  Reset       Fields in revision 0x02
-=======  =========  ====  ==========  ==========================================
-0x00     ID         RO    0x4D520002  [31:8] block identifier 0x4D5200,
-                                      [7:0] revision (0x01 in revision 0x01)
-0x24     STATUS     RO/   0           [3:0] as in revision 0x01, [4] ROW_RANGE
-                    W1C               (sticky, write 1 to clear)
-=======  =========  ====  ==========  ==========================================
-
-ROW_RANGE is set by the first beat of a band whose band row
-(``gs_tuser[4:0]``) is 30 or 31, the two rows below the keyframe. A null
-beat counts like any other, so an empty band sets the flag too. Only the
-first beat of a band is read, and a later beat with row 30 or 31 sets
-nothing. The band is projected and rendered as in revision 0x01, and its
-tiles carry its row on ``px_tuser``.
-
-The flag is set one ``clk`` cycle after the edge that takes the band's first
-beat, in the same cycle in which COUNT counts a keyframe, and a read taken
-at the edge at which it is set returns it as it was. For example, with the
-beat taken at ``clk`` edge n, a read taken at edge n + 1 (when that edge is
-also a rising edge of ``ctl_clk``) returns the flag as it was before the
-band, and a read taken at edge n + 2 returns it set.
-
-ROW_RANGE follows the rules of TABLE_OVF and LIST_OVF. A write of 1 to bit
-4 clears it, and only with byte enable 0 set. A reset of ``ctl_clk`` alone
-leaves it as it is, and ``rst_n`` clears it. An event in the same cycle as
-the clear wins, and for this flag the event is the band's first beat. A
-clearing write that takes effect at the edge that takes that beat therefore
-leaves the flag set, and one that takes effect at any later edge clears it.
+This document describes revision 0x02 of the block, which ID reports in its
+low byte. Revision 0x01 (release 1.0) read ID as 0x4D520001 and had no
+ROW_RANGE flag, so STATUS[4] read 0. The ports, the streams, the resets and
+the other registers are the same in both revisions.
 
 Resets
 ~~~~~~

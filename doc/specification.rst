@@ -269,6 +269,42 @@ built from the bank's copy. Each tile carries them through its partition. A
 write therefore takes effect from the next band, and never in the middle of a
 band, even while band k is still being rendered when band k+1 arrives.
 
+Status flags
+~~~~~~~~~~~~
+
+TABLE_OVF, LIST_OVF and ROW_RANGE are sticky flags in STATUS. ROW_RANGE
+tells software that a band arrived on row 30 or 31, below the keyframe's 30
+rows. Such a band is still projected and rendered like any other. The
+dispatcher sets the flag from the projection unit's band start and band
+row, in the cycle in which it counts a keyframe, one ``clk`` cycle after the
+edge that takes the band's first beat. Each flag is read in ``ctl_clk`` as a
+level and cleared through a toggle of its own. A clear that meets the flag's
+event in the same cycle loses, a reset of ``ctl_clk`` alone keeps the
+flags, and the core reset clears them. The register fields and the read and
+clear timing are given in the Manuka-RAST interface document, section
+Registers (AXI4-Lite).
+
+The testbench reads ID in every run and checks ROW_RANGE in four runs:
+
+============  =============================================================
+Run           ROW_RANGE checks
+============  =============================================================
+``empty``     empty bands on rows 0 and 29 leave the flag low and on rows 30
+              and 31 set it, later beats of a band on rows 30 and 31 set
+              nothing, and a read at the first ``ctl_clk`` edge after a first
+              beat comes once one and once two ``clk`` edges after it
+``config``    a clear that takes effect at the edge that takes the first beat
+              leaves the flag set, one that takes effect an edge later
+              clears it, and a write without byte enable 0 clears nothing
+``resets``    the core reset clears the flag and resets of ``ctl_clk`` alone
+              keep it, the first of them after an odd number of clears
+``cull``      a band on row 31 with splats sets it, and its pixels are the
+              model's
+============  =============================================================
+
+Each run's cases name the revision that the model generated them for, and
+the testbench stops on cases of another revision.
+
 Clock gating and power
 ----------------------
 
@@ -449,8 +485,10 @@ scan chains                                  at most 400 flops
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that registers the top's BIST flags
-(a73c9c9). Later changes to the logic come as ECOs on the frozen databases.
+The RTL was frozen for release 1.0 at the commit that registers the top's
+BIST flags (a73c9c9). Later changes to the logic came as ECOs on the frozen
+databases, the last of them revision 0x02 (Revisions), which is now in the
+RTL.
 At freeze the partition synthesizes to 29,867 cells with two lanes
 (38,040 with four), so ``LANES`` is 2, nearest the planned 25,000. The top's
 own logic comes to 38,862 cells, about 25,000 of them in the projection
@@ -462,54 +500,26 @@ its corrected size, 78,000 cells, and the partition's stays at 50,000,
 twice the first estimate. No function was cut to reach a size. The outlines at freeze follow from the measured area and are goals of
 the sign-off: 18,170 um2 for the partition and 132,140 um2 for the top.
 
-Revision 0x02
--------------
+Revisions
+---------
 
-Release 1.0 is revision 0x01 of the block, the design described above.
-Release 1.1 is revision 0x02, made as an ECO on release 1.0's routed top. It
-adds the sticky flag ROW_RANGE in STATUS, which tells software that a band
-arrived on row 30 or 31, below the keyframe's 30 rows. Such a band is still
-projected and rendered, as in revision 0x01. ID reads 0x4D520002, whose low
-byte is the revision (0x01 before). No port, budget, test protocol or other
-register changes.
-
-The dispatcher sets the flag from the projection unit's band start and band
-row, in the cycle in which it counts a keyframe, one ``clk`` cycle after the
-edge that takes the band's first beat. The flag is read in ``ctl_clk`` as a
-level and cleared through a toggle of its own, as TABLE_OVF is, and follows
-the same rules. A clear that meets the band start in the same cycle loses, a
-reset of ``ctl_clk`` alone keeps the flag, and the core reset clears it. The
-register fields and the read and clear timing are given in the Manuka-RAST
-interface document, section Revision 0x02.
-
-The testbench reads ID in every run and checks the flag in four runs:
-
-============  =============================================================
-Run           ROW_RANGE checks
-============  =============================================================
-``empty``     empty bands on rows 0 and 29 leave the flag low and on rows 30
-              and 31 set it, later beats of a band on rows 30 and 31 set
-              nothing, and a read at the first ``ctl_clk`` edge after a first
-              beat comes once one and once two ``clk`` edges after it
-``config``    a clear that takes effect at the edge that takes the first beat
-              leaves the flag set, one that takes effect an edge later
-              clears it, and a write without byte enable 0 clears nothing
-``resets``    the core reset clears the flag and resets of ``ctl_clk`` alone
-              keep it, the first of them after an odd number of clears
-``cull``      a band on row 31 with splats sets it, and its pixels are the
-              model's
-============  =============================================================
+The block is at revision 0x02, which ID reports in its low byte. Revision
+0x01 was release 1.0. Revision 0x02 added the STATUS flag ROW_RANGE and
+first shipped as release 1.1, an ECO on release 1.0's routed top with the
+partition unchanged. Its RTL, model, cases and testbench are now the
+sources from which the next full build starts. Revision 0x01 read ID as
+0x4D520001 and STATUS[4] as 0, and differed in nothing else.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.1 also places spare cells in the top's free sites, so that a
-later fix can be made in the metal layers alone. There are 25 groups of 11
-cells: two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one AO22x1 and two
-DFFHQNx1 flops, all LVT, and one TIELOx1 that ties every input low. The
-outputs are left open. The kit has no two-input multiplexer cell, so the
-AO22 and one of the inverters stand in for one. The 275 cells take
-34.3 um^2, 0.5% of the top's own cell area.
+Release 1.1 placed spare cells in the top's free sites, so that a later fix
+can be made in the metal layers alone. There are 25 groups of 11 cells: two
+INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one AO22x1 and two DFFHQNx1
+flops, all LVT, and one TIELOx1 that ties every input low. The outputs are
+left open. The kit has no two-input multiplexer cell, so the AO22 and one of
+the inverters stand in for one. The 275 cells take 34.3 um^2, 0.5% of the
+top's own cell area.
 
 A group is placed at the mean place of the top's registers in each 40 um
 square of the die, and another at any register that is then further than
@@ -521,12 +531,6 @@ at a dont_touch flop.
 
 The spare flops are the one exception to full scan. They are plain flops
 on no chain, with clock and data tied low until a fix connects them, so the
-scan shift check, which counts the scan flops, does not see them. The partition and the full flow
-get their spare cells at the next full build.
-
-Revision 0x02's model, cases and testbench are patches on release 1.0's,
-applied to a copy of the sources with the RTL's. The testbench runs from the
-project's root, where ``tests/cases`` keeps release 1.0's cases, so it reads
-its own from the copy (``build/eco/src/tests/cases``). Each run's cases name
-the revision that the model generated them for, and the testbench stops on
-cases of another revision.
+scan shift check, which counts the scan flops, does not see them. The
+partition has no spare cells yet, and the full flow places none. Both
+levels get them in the flow at the next full build.

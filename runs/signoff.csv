@@ -22,29 +22,6 @@ manuka_rast,setup_slack_ns,0.013886
 manuka_rast,synth_cells,39268
 manuka_rast,timed_endpoints,48854
 manuka_rast,wire_length_um,640693
-manuka_rast_eco,bench_idle_end_ns,12339
-manuka_rast_eco,bench_idle_start_ns,10463
-manuka_rast_eco,bench_lanes,2
-manuka_rast_eco,bench_one_end_ns,38601
-manuka_rast_eco,bench_one_start_ns,10585
-manuka_rast_eco,bench_render_cycles,289493
-manuka_rast_eco,bench_splat_tiles,8848
-manuka_rast_eco,bench_workload_end_ns,267587
-manuka_rast_eco,bench_workload_start_ns,14581
-manuka_rast_eco,cell_area_um2,7155.86
-manuka_rast_eco,core_area_um2,130478
-manuka_rast_eco,die_area_um2,132139
-manuka_rast_eco,excepted_endpoints,32
-manuka_rast_eco,exceptions,10
-manuka_rast_eco,hold_slack_ns,0.005366
-manuka_rast_eco,max_delays_ns,2.814
-manuka_rast_eco,period_ns,0.938
-manuka_rast_eco,power_mw,186.846
-manuka_rast_eco,render_cycles_ratio,1.02245
-manuka_rast_eco,setup_slack_ns,0.013132
-manuka_rast_eco,synth_cells,39768
-manuka_rast_eco,timed_endpoints,48876
-manuka_rast_eco,wire_length_um,642675
 tile_renderer,bench_idle_end_ns,12339
 tile_renderer,bench_idle_start_ns,10463
 tile_renderer,bench_lanes,2
