@@ -284,7 +284,8 @@ flags, and the core reset clears them. The register fields and the read and
 clear timing are given in the Manuka-RAST interface document, section
 Registers (AXI4-Lite).
 
-The testbench reads ID in every run and checks ROW_RANGE in four runs:
+The testbench reads ID in every run, compares the whole STATUS word at the
+end of every run, and checks ROW_RANGE in five runs:
 
 ============  =============================================================
 Run           ROW_RANGE checks
@@ -295,7 +296,10 @@ Run           ROW_RANGE checks
               beat comes once one and once two ``clk`` edges after it
 ``config``    a clear that takes effect at the edge that takes the first beat
               leaves the flag set, one that takes effect an edge later
-              clears it, and a write without byte enable 0 clears nothing
+              clears it, a read taken at the edge of a clear returns the
+              flag still set, and a write without byte enable 0 clears
+              nothing
+``overflow``  a clear of ROW_RANGE leaves TABLE_OVF and LIST_OVF set
 ``resets``    the core reset clears the flag and resets of ``ctl_clk`` alone
               keep it, the first of them after an odd number of clears
 ``cull``      a band on row 31 with splats sets it, and its pixels are the

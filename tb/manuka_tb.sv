@@ -28,6 +28,10 @@ module manuka_tb;
   localparam int AXIL_TIMEOUT = 64;
   localparam int MAX_ERRORS = 20;
 
+  // Cycles after the last pixel of the last band in which the clock gates
+  // may still pass edges to the SRAMs (the splat table's gets two)
+  localparam int IDLE_SETTLE_CYCLES = 8;
+
   // Reset episodes of the resets run; the case files hold their bands
   localparam int EPISODES = 4;
   localparam int SWEEP_PHASES = 6;
@@ -1114,6 +1118,24 @@ module manuka_tb;
     end
   endtask
 
+  // SRAM clocks while no band is in flight
+  // 'Manuka-RAST specification', section 'Clock gating and power': the unit
+  // gates of the top stop the splat table's clock, and a partition that
+  // holds no tile has its clock stopped. The macro models count their
+  // clock edges, so a gate left open shows here although no port does.
+  task automatic expect_sram_clocks_stopped(input int cycles);
+    longint first;
+    first = fakeram_clock_edges;
+    fakeram_clocked = "";
+    fakeram_watch = 1'b1;
+    wait_cycles(cycles);
+    fakeram_watch = 1'b0;
+    if (fakeram_clock_edges != first) begin
+      error($sformatf("%0d SRAM clock edges in %0d cycles with no band in flight, the last at %s",
+                      fakeram_clock_edges - first, cycles, fakeram_clocked));
+    end
+  endtask
+
   // STATUS and COUNT once every band has left
   task automatic check_end();
     logic [31:0] data;
@@ -1126,9 +1148,10 @@ module manuka_tb;
       @(negedge clk);
       waited++;
     end
-    wait_cycles(40);
+    wait_cycles(IDLE_SETTLE_CYCLES);
+    expect_sram_clocks_stopped(40 - IDLE_SETTLE_CYCLES);
     read_register(ADDR_STATUS, data);
-    if (data[4:0] != status_word()) begin
+    if (data != 32'(status_word())) begin
       error($sformatf("STATUS reads %h at the end, expected %h", data, status_word()));
     end
     if (count_known) begin
@@ -1214,6 +1237,31 @@ module manuka_tb;
     end
   endtask
 
+  // A ROW_RANGE clear with a STATUS read whose address is taken at the edge
+  // at which the clear takes effect; that read returns the flag still set
+  task automatic clear_meeting_read();
+    bit write_done;
+    bit read_done;
+    logic [31:0] data;
+    sync_ctl();
+    fork
+      axil_write(ADDR_STATUS, ROW_RANGE, 4'h1, 0, write_done);
+      begin
+        @(posedge ctl_clk);
+        @(negedge clk);
+        axil_read(ADDR_STATUS, data, read_done);
+      end
+    join
+    if (!write_done || !read_done) begin
+      error("STATUS clear or read did not complete");
+    end else if (last_read_edge != last_write_edge) begin
+      error($sformatf("bench: STATUS read at %0d and clear at %0d, planned in one edge",
+                      last_read_edge, last_write_edge));
+    end else if (!data[4]) begin
+      error("STATUS read at the edge of a ROW_RANGE clear returned the flag cleared");
+    end
+  endtask
+
   function automatic int ns(input real value);
     return int'(value);
   endfunction
@@ -1269,26 +1317,34 @@ module manuka_tb;
   task automatic run_idle();
     int lanes;
     real start;
+    real stop;
     initial_reset();
     read_identity(lanes);
-    wait_cycles(500);
+    wait_cycles(IDLE_SETTLE_CYCLES);
+    expect_sram_clocks_stopped(500 - IDLE_SETTLE_CYCLES);
     expect_register(ADDR_STATUS, 32'd0, 32'h1F);
     send_all();
     check_end();
     wait_cycles(200);
 
     // A partition whose clock keeps running without a tile sends the same
-    // pixels, so only the power figures of this window can show it. The same
-    // holds for SRAM reads whose data no stage takes.
+    // pixels, so only the SRAM clocks and the power figures of this window
+    // can show it. SRAM reads whose data no stage takes show in power alone.
     start = $realtime;
-    for (int i = 0; i < 2000; i++) begin
-      @(posedge clk);
-      if (px_tvalid || fte_valid) begin
-        error("output activity while idle");
+    fork
+      expect_sram_clocks_stopped(2000);
+      begin
+        for (int i = 0; i < 2000; i++) begin
+          @(posedge clk);
+          if (px_tvalid || fte_valid) begin
+            error("output activity while idle");
+          end
+        end
+        stop = $realtime;
       end
-    end
+    join
     $display("FIGURE idle_start_ns %0d", ns(start));
-    $display("FIGURE idle_end_ns %0d", ns($realtime));
+    $display("FIGURE idle_end_ns %0d", ns(stop));
   endtask
 
   task automatic run_empty();
@@ -1440,6 +1496,8 @@ module manuka_tb;
     expect_register(ADDR_STATUS, 32'h1, 32'hF);
     write_register(ADDR_STATUS, 32'h2);
     expect_register(ADDR_STATUS, 32'h1, 32'hF);
+    write_register(ADDR_STATUS, ROW_RANGE);
+    expect_register(ADDR_STATUS, 32'h1, 32'h1F);
     write_register(ADDR_STATUS, 32'h1);
     expect_register(ADDR_STATUS, 32'h0, 32'hF);
 
@@ -1462,6 +1520,8 @@ module manuka_tb;
     expect_register(ADDR_STATUS, 32'h2, 32'hF);
     write_register(ADDR_STATUS, 32'h1);
     expect_register(ADDR_STATUS, 32'h2, 32'hF);
+    write_register(ADDR_STATUS, ROW_RANGE);
+    expect_register(ADDR_STATUS, 32'h2, 32'h1F);
     write_register(ADDR_STATUS, 32'h2);
     expect_register(ADDR_STATUS, 32'h0, 32'hF);
 
@@ -1611,7 +1671,7 @@ module manuka_tb;
     expect_register(ADDR_STATUS, ROW_RANGE, 32'h1F);
     axil_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hE, 0, done);
     expect_register(ADDR_STATUS, ROW_RANGE, 32'h1F);
-    write_register(ADDR_STATUS, ROW_RANGE);
+    clear_meeting_read();
     expect_register(ADDR_STATUS, 32'h0, 32'h1F);
     clear_at_first_beat(configured + 3, 1);
     wait_band(configured + 3);

@@ -8,6 +8,16 @@
 int fakeram_instances = 0;
 `endif
 
+// Clock edges at every model instance, which the testbench reads to check
+// that the SRAM clocks stop while the block is idle. While the testbench
+// sets fakeram_watch, each edge also leaves the instance's path.
+`ifndef FAKERAM_CLOCK_COUNTER
+`define FAKERAM_CLOCK_COUNTER
+longint fakeram_clock_edges = 0;
+bit fakeram_watch = 1'b0;
+string fakeram_clocked = "";
+`endif
+
 module fakeram7_256x32 (
   output reg  [31:0] rd_out,
   input  wire [7:0]   addr_in,
@@ -129,6 +139,14 @@ module fakeram7_256x32 (
   function automatic bit fault_active();
     return fault_kind != NONE && $realtime >= fault_from_ns && $realtime < fault_to_ns;
   endfunction
+
+  // Clock edges for the testbench
+  always @(posedge clk) begin
+    fakeram_clock_edges++;
+    if (fakeram_watch) begin
+      fakeram_clocked = $sformatf("%m");
+    end
+  end
 
   // Read-before-write, output held while the macro is idle
   always @(posedge clk) begin
