@@ -64,6 +64,14 @@ Every file compared came out byte for byte equal to run N's or to
 release 1.1's first build: the final netlists and DEFs of both levels,
 the top's scan record, the patched synthesis, the ECO's patch, and the
 ECO'd top's netlist, DEF, scan record, threshold swap and layout picture.
+The databases and GDS files were not among the files compared. Read
+later, run P's partition ``6_final.odb`` differs from run N's in 370
+bytes and the top's ``4_cts.odb`` in 3, while the top's ``5_route.odb``,
+``5_eco.odb`` and ``6_final.odb`` are equal (:doc:`release_layout_analysis`).
+The cause was not looked for, and every figure read from both runs'
+databases is the same. Both levels' GDS files differ from run N's only
+in the date fields of their library and structure headers (696 and
+1,488 bytes, every one inside those fields).
 The lines that each stage prints equal those of the earlier runs::
 
   eco: before, setup -62.7 ps, hold 2.3 ps

@@ -363,3 +363,7 @@ routing, so they are not measured yet.
      - 39,768 synthesized
      - 7,156 own cells
      - 65.6%
+
+The analyses of release 1.0's and release 1.1's databases for the
+planning of release 1.2, which built nothing, are in
+:doc:`release_layout_analysis`.

@@ -11,6 +11,31 @@ east and holds the AXI4-Lite configuration registers.
 
 ![top of release 1.1 after the ECO and routing: signal and clock wires on M2 to M7](runs/manuka_rast_release_1_1_route.png)
 
+## Main and the releases
+
+Main holds revision 0x02's sources and is not a release. Revision 0x02
+(`ID` reads 0x4D520002, and `STATUS[4]` ROW_RANGE flags a band on row 30
+or 31; 'Manuka-RAST interface', section 'Registers (AXI4-Lite)') is now in
+the RTL, model, cases and unit benches, which equal release 1.1's patched
+copy byte for byte, and in the testbench, which reads the same cases and
+adds checks to release 1.1's (`runs/revision_0x02_sources.rst`): every
+SRAM clock must stop while no band is in flight, and three more STATUS
+checks. `make signoff` on main builds revision 0x02 by the full
+flow; it has not been run, so main has no sign-off of its own yet. The
+next full build, release 1.2, starts from these sources with spare cells
+at both levels, and is planned from the analyses of the released layouts
+in `runs/release_layout_analysis.rst`.
+
+| Release | Commit | Revision | Built by | Rebuild from a checkout of |
+|---|---|---|---|---|
+| 1.0 | 71f15b3 | 0x01 | run N, full flow | 822010d: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
+| 1.1 | 3284928 | 0x02 | run N's databases and the ECO stages; run P from a clean checkout | 67d68f8: `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
+
+The ECO stages of release 1.1 (`eco/`: the change finder, the ECO, its
+threshold swaps and final stage) and its sign-off configuration are at
+commit 67d68f8 and left main with its patches, since no make target on
+main runs them. The threshold-swap stage of the full flow stays.
+
 ## Release 1.1
 
 **Release 1.1 is commit 3284928.** Its top gives SIGNOFF PASS with its
@@ -19,21 +44,23 @@ release bars (`signoff run --release`, 31 checks, 25 recorded figures
 compared), and every own check and the views check pass on it. The
 partition's sign-off is release 1.0's and stands. Commit 3284928 holds
 the ECO's recorded figures and every script that made and checked the
-build; later commits change only documents, run records and the order in
-which `make signoff-1.1` runs its steps. The figures below come from
+build; the commits up to 67d68f8 change only documents, run records and
+the order in which `make signoff-1.1` runs its steps. The figures below come from
 release 1.0's run N with the ECO stages run on it by make. Run P, `make
 signoff-1.1` of commit cc86481 from a clean checkout
 (`runs/release_1_1_clean.rst`), rebuilt both levels and the ECO'd top
-byte for byte equal to them, gave SIGNOFF PASS with `--record` at the
+with final netlists and DEFs byte for byte equal to them (the GDS files
+differ only in their date fields, and the partition's database in 370
+bytes for a reason not looked for), gave SIGNOFF PASS with `--record` at the
 partition, release 1.0's top and release 1.1's top with every recorded
 figure unchanged, and passed every own check and the views check of both
 releases with the same figures. It ran in two parts, 5 h 41 min and
 2 h 20 min (see open items).
 
-Release 1.0 builds with `make -j3 signoff SIGNOFF_ARGS=--record
-FLOW_THREADS=8 JOBS=8` and release 1.1 with `make -j3 signoff-1.1` and the
-same arguments; `make release` and `make eco-release` run their release
-bars afterwards.
+At its commit, release 1.0 builds with `make -j3 signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` and release 1.1 with `make
+-j3 signoff-1.1` and the same arguments; `make release` and `make
+eco-release` run their release bars afterwards.
 
 Release 1.1 is revision 0x02 of the block: `ID` reads 0x4D520002, whose
 low byte is the revision, and `STATUS[4]` ROW_RANGE flags a band on row 30
@@ -43,18 +70,17 @@ the same ECO ('Manuka-RAST specification', sections 'Revision 0x02' and
 'Spare cells'). The partition is release 1.0's, and its database, views
 and sign-off stand. Record: `runs/release_1_1.rst`.
 
-Release 1.0's RTL, model, testbench, constraints and flow are unchanged,
-so `make signoff` still rebuilds release 1.0. The change to RTL, model,
-cases and tests is the set of patches in `eco/`, which `make eco-src`
-applies to a copy in `build/eco/src`. The ECO stages (`eco/eco.mk`)
-synthesise the patched copy, find the changed and added registers by
-comparing it with release 1.0's netlist, copy their cones into release
-1.0's final database, remove the gates that went dead, place the new cells
-in free sites without moving a cell of the start, stitch the new registers
-into the nearest top chains, add the spares, reroute the nets whose pins
-changed and swap thresholds where the ECO's paths lost margin. Sign-off
-configuration `signoff/manuka_rast_eco.toml` has the top's locked limits,
-the patched copy's RTL and testbench, a `[frozen]` table whose start is
+At release 1.1's commit, release 1.0's RTL, model, testbench, constraints
+and flow were unchanged, and the change to RTL, model, cases and tests was
+a set of patches that `make eco-src` applied to a copy. The ECO stages
+synthesised the patched copy, found the changed and added registers by
+comparing it with release 1.0's netlist, copied their cones into release
+1.0's final database, removed the gates that went dead, placed the new
+cells in free sites without moving a cell of the start, stitched the new
+registers into the nearest top chains, added the spares, rerouted the nets
+whose pins changed and swapped thresholds where the ECO's paths lost
+margin. Its sign-off configuration had the top's locked limits, the
+patched copy's RTL and testbench, a `[frozen]` table whose start is
 release 1.0's final database, `equiv` against the resynthesised patched
 RTL, and the ECO's size as goals.
 
@@ -86,10 +112,11 @@ compared, and the release bars (`signoff run --release`) pass at both
 levels on the same build. The pending list is empty. Every own check
 passes on run N's final databases, and the hand-off views were written
 and checked on it. Commit 71f15b3 holds run N's recorded figures; its
-build inputs equal those of 414719f, which run N built, and later commits
-change only documents, run records and checks run beside the views.
+build inputs equal those of 414719f, which run N built, and the commits up
+to 822010d change only documents, run records and checks run beside the
+views.
 
-The RTL was frozen at commit a73c9c9; later changes carry their reason
+Release 1.0's RTL was frozen at commit a73c9c9; later changes carry their reason
 from a report: the top's synthesis keeps every RTL register (a flow
 change, 4667a2f), and the dispatcher keeps the tile counter's and the
 tiles-in-flight count's next values as nets so that `px_tready` only
@@ -178,24 +205,36 @@ section above; its partition is this one.
 
 ## Open items
 
+- Main's revision 0x02 has not been built by the full flow, so it has no
+  sign-off, own checks or views of its own; CI runs its bench, mutant,
+  coverage and early groups. Release 1.2 is that build.
 - Margins are thin. Setup slack at the top is +13.9 ps at SS after the
   ECO stage's 1,239 threshold swaps; before it, setup stood at -62.7 ps,
-  30 to 50 ps worse than run J's, which was not traced to a cause. Flat
-  timing across the hierarchy leaves +2.4 ps of hold in shift at FF.
-- The feed-through's shares are read by `checks/feed_shares.py`, written
-  after the release commit and now part of `make check-views`; on run N's
-  views it ran by hand and then in `make check-views` of commit 01465c0
-  in run N's clone (`runs/clean_build_n.rst`), not inside run N's
-  `make signoff`.
-- Mutants: top survivor 14 (`tile_clock_gate`) is open. Under the
-  interface's rule for `mbist_en` (a BIST run may start with the core out
-  of reset) the mutant starts a partition's BIST controller a cycle early
-  when `mbist_en` rises while that partition's clock gate is closed, so no
-  equivalence proof exists; a test would have to fix `mbist_done`'s
-  latency to the cycle, which the interface leaves free. The input
-  contracts of the proofs of tile survivors 27, 29 and 103 are now proved
-  on the units that drive them; one BIST rule of the interface (no tile in
-  a partition during BIST) stays an assumption (`runs/mutant_survivors.rst`).
+  with all 656 failing endpoints launched by the feed-through's west-stage
+  valid register and captured in its east stage, across the die and
+  through a 1,024-load enable tree. Runs K, L and M fail in the same two
+  feed-through cones by 42 to 46 ps, where one endpoint moves by up to
+  99 ps from build to build with the enable tree's depth, its wire and the
+  skew; no commit between run J and run N is aimed at these paths, and run
+  J's database is gone, so the trace stops there
+  (`runs/release_layout_analysis.rst`). Flat timing across the hierarchy
+  leaves +2.4 ps of hold in shift at FF, on the partitions' scan inputs.
+- Mutants: top survivor 14 (`fetch_q` stuck at 1 in `pixel_out`'s
+  `busy`, which keeps a waiting partition's clock gate open) is now caught
+  by the bench, which requires every SRAM clock to stop while no band is
+  in flight; on main the top's mutants read 30 of 30 and 19 of 20. The
+  input contracts of the proofs of tile survivors 27, 29 and 103 are
+  proved on the units that drive them; one BIST rule of the interface (no
+  tile in a partition during BIST) stays an assumption
+  (`runs/mutant_survivors.rst`).
+- A partition whose last tile leaves while another partition's pass is on
+  the broadcast inputs keeps its clock running until that pass ends,
+  because its gate enable holds for `rec_valid_q`; in the `uneven` run
+  this clocked a partition with no tile eight times, for 10 to 79 cycles.
+  The specification's clock gating section says a waiting partition has
+  its clock stopped. Found by a bound monitor that sign-off's design check
+  rejects; the bench's SRAM clock check judges only cycles with no band in
+  flight and does not see it. The RTL is unchanged.
 - Run P, `make signoff-1.1` from a clean checkout, has no uninterrupted
   duration: the end of a working session stopped it 5 h 41 min in, during
   the own checks, and the same command in the same clone finished the
@@ -205,29 +244,33 @@ section above; its partition is this one.
 - Release 1.1's hold margin is thinner than release 1.0's: +5.4 ps at FF
   in func and mbist and +5.6 ps in shift (release 1.0: +7.8 and +7.1 ps),
   and flat timing reads +2.6 ps of hold in shift at FF.
-- The ECO's change finder (`eco/eco_diff.py`) compares 15,219 of 16,358
-  register, macro and port inputs over every combination of their cones'
-  inputs and the other 1,139 over random patterns only; a miss there would
-  fail sign-off's equivalence check, which passes on release 1.1.
-- The spare groups are in the top only; the partition and the full flow
-  get spares at the next full build.
-- The partition's latency (271 ps of the top's 485 ps) was not reduced.
-- The flow limits fanout to 64 at placement, but three signal nets of
-  run N keep more loads from placement to the final database: net12764
-  (96 loads, driven by the BUFx10 place12765), net15517 (66) and net15523
-  (65), all in the feed-through's enable and data paths. Timing-driven
-  global placement buffered the east feed-through's enable net (511 OR2
-  loads in synthesis) with no fanout limit set, and left place12765 with
-  96 loads in a column of the preplaced feed-through registers 0.9 um
-  wide. Placement's repair sees the three nets over the limit but splits
-  none of them: the resizer divides a group of loads only where their box
-  is over 1 um in both directions (RepairDesign.cc of the public
-  OpenROAD source, which the installed build's debug trace of this net
-  follows). No later stage checks fanout. Sign-off's electrical check
-  passes, since no pin is over a slew or capacitance limit and neither
-  Liberty nor the SDC limits fanout. Found by reading run N's databases
-  at each stage and tracing `repair_design` on place12765 in a scratch
-  session; the flow was not changed.
+- Release 1.1's change finder (`eco/eco_diff.py` at 67d68f8) compared
+  15,219 of 16,358 register, macro and port inputs over every combination
+  of their cones' inputs and the other 1,139 over random patterns only; a
+  miss there would have failed sign-off's equivalence check, which passes
+  on release 1.1.
+- The spare groups are in release 1.1's top only; the partition has none,
+  and the full flow places none yet.
+- The partition's latency (271 ps) was not reduced. A quarter of it is two
+  tree buffers ahead of its clock gate, and the wake register is balanced
+  to the gated tree by nine delay buffers, so it is not clocked ahead of
+  the other port registers as the specification's clock gating section
+  and the reason of the partition's `[[timing.offset]]` entry say (its
+  gate enable has +460 ps of setup).
+- Three signal nets of run N keep more than 64 loads from placement to the
+  final database (net12764 96, net15517 66, net15523 65), all in the
+  feed-through's enable trees. Timing-driven global placement buffers the
+  seven enable nets of 512 to 1,025 loads with no fanout limit set, and
+  placement's repair can't divide a group of loads in a column under 1 um
+  wide. No later stage checks fanout, and sign-off's electrical check
+  passes, since neither Liberty nor the SDC limits fanout.
+- The top's tree log counts 1,703 inserted hold buffers where its
+  database holds 5,019 (the partition's agree); the reason was not found.
+- The release 1.2 proposals (feed-through enables and lanes, a fanout
+  limit at global placement, retimed scan inputs, an 18 ps hold margin, a
+  shorter partition tree, spare groups in the partition, enable clock
+  gates on holding register banks) are figures from the released layouts,
+  not yet built (`runs/release_layout_analysis.rst`, section 6).
 - SRAM power and the SRAMs' typical-only timing are estimates, and so are
   the power total and the IR drop that rest on them.
 
@@ -242,7 +285,6 @@ section above; its partition is this one.
 | `tests/unit`, `tests/xcheck` | unit benches and the four-state check after reset |
 | `constraints` | SDC of each level, by mode (`func`, `shift`, `mbist`) |
 | `flow` | Yosys and OpenROAD scripts, one a stage, driven by `flow/flow.mk` |
-| `eco` | release 1.1: the patches of revision 0x02, the change finder and the ECO stages on release 1.0's top |
 | `signoff` | sign-off configurations and the specification's locked limits |
 | `doc` | specification, interface, arithmetic, design review |
 | `runs` | run table and records |
@@ -258,18 +300,16 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases, unit benches, sign-off's lock, design and bench groups at both levels, mutants, coverage, release 1.1's unit benches, bench, coverage and mutants on the patched copy, the early constraint checks at both levels, and the partition through global placement with its floorplan checks. The groups run side by side on `CI_CORES` cores (`.ci/run` gives it the machine's, at most 16), each with its log in `build/ci` |
+| `make ci` | the test command: model tests, generated cases, unit benches, sign-off's lock, design and bench groups at both levels, mutants, coverage, the early constraint checks at both levels, and the partition through global placement with its floorplan checks. The groups run side by side on `CI_CORES` cores (`.ci/run` gives it the machine's, at most 16), each with its log in `build/ci` |
 | `make place` | both levels through placement (`build/<level>/3_place.odb`) |
 | `make bench` | the top-level testbench at both levels through `signoff` |
 | `make mutants` | sign-off's mutant analysis of the bench |
-| `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
+| `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | on main, revision 0x02 by the full flow (not yet run): both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
 | `make release` | `signoff run --release` at both levels on the build that `make signoff` left, after its recorded figures are committed |
 | `make views` | the hand-off views of both levels from the final databases: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models (func and shift, one corner a session) and the power and IR report |
 | `make check-views` | the top's functional models against its routed netlist at each corner (80 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
-| `make eco-src` | release 1.1's patched copy of the RTL, model, cases, testbench and unit benches in `build/eco/src` |
-| `make eco-bench`, `make eco-coverage`, `make eco-mutants` | sign-off's bench, coverage and mutant groups of release 1.1 on the patched copy, as CI runs them |
-| `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | release 1.1 from a clean checkout: both levels to GDS, the partition's sign-off and views, the patched copy and its synthesis; then, side by side, the rest of `make signoff` (release 1.0's top sign-off, own checks and views, output in `build/signoff-1.0.log`) and `make eco-1.1`: the ECO stages (`build/eco/manuka_rast`), the sign-off of `signoff/manuka_rast_eco.toml` (exit status in `build/eco/signoff/manuka_rast.status`), the own checks on the ECO'd top (`make eco-checks`, MBIST and power beside the others) and its views with their check (`make eco-views`); run P took 5 h 41 min and 2 h 20 min in two parts on 15 cores |
-| `make eco-release` | `signoff run --release` of release 1.1, after its recorded figures are committed |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
-`build/` is a scratch folder and is never committed.
+Release 1.0's and release 1.1's own commands are in the README of the
+commit that rebuilds each (table above). `build/` is a scratch folder and
+is never committed.
