@@ -1044,6 +1044,15 @@ no enable net over about 35 loads in the east band. The west stage's ready
 still crosses the die to 512 loads, so its copies and its place decide that
 cone, and the new worst path has not been timed.
 
+The scripts were moved into ``runs/layout_analysis`` after the studies,
+with the machine's paths taken out and the SPEF readers shared, and the
+main session of each study was run again from there. The setup split, the
+hold reproduction and cause tables, the clock tables, the power classes
+and banks at full load, and the feed-through's fanout tables by stage came
+out equal to the first runs. The global placements with and without the
+fanout limit, runs K, L and M, and the idle and one-partition power
+splits were not run again.
+
 What was not done
 -----------------
 

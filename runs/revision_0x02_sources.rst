@@ -148,7 +148,40 @@ sign-off mutants, top                           30 of 30 (100%) and 19 of 20 (95
                                                 53 mutants drawn
 ==============================================  ===========================================
 
+The bench with the new checks also ran on release 1.1's routed netlists
+(run P's, which are revision 0x02's), in the project's own gate-level
+simulation, and with the SRAM models that carry faults:
+
+==============================================  ===========================================
+Run                                             Result
+==============================================  ===========================================
+``checks/mbist_netlist.py`` on run P's ECO'd    ``BENCH PASS``, ``mbist_done`` after 5,126
+top and partition netlists                      cycles, 5,120 enables on each of the 28
+                                                SRAMs under BIST, ``mbist_netlist: PASS``
+``checks/power.py --only idle`` on the same     ``BENCH PASS``, idle window 10,463 to
+netlists, without parasitics                    12,339 ns as before; the check itself
+                                                reports the other windows not run, as
+                                                ``--only`` makes it
+``tests/mbist_faults/run.sh``                   ``mbist faults: 33 passed, 0 failed``
+==============================================  ===========================================
+
+The workload, one-partition and feed-through windows were not run on
+netlists, nor sign-off's gate-level group, which needs release 1.2's
+build.
+
 The one survivor is the projection unit's ``last_column_q`` mutant, which
 has its equivalence proof (``runs/mutant_survivors.rst``); its number was
 103 in one run and 110 in another on the same draw. The partition's
 mutants were not run again.
+
+CI (``.ci/run``) on a clean clone of commit fa41316 with an empty HOME,
+beside the gate-level runs above, passed its nine groups in 813 s::
+
+  ci: unit         passed   425 s
+  ci: bench        passed   365 s
+  ci: coverage     passed   191 s
+  ci: mutants      passed   623 s
+  ci: flow         passed   622 s
+  ci: early        passed   187 s
+  ci: ci-flow      passed   47 s
+  ci: 9 passed, 0 failed
