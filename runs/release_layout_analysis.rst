@@ -199,6 +199,358 @@ the data path's cells, buffers in brackets):
      - -4 to -29
      - +25.1
 
+Every one of the 20 worst endpoints before the swaps, from run N's
+``5_route.odb`` with ``5_eco.spef`` timed as ``flow/eco.tcl`` times it
+(depth with buffers in brackets; cell delay includes the launch's clock to
+Q, and both cell and wire delay carry the 5% derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Launch
+     - Capture
+     - Depth
+     - Cell (ps)
+     - Wire (ps)
+     - Skew (ps)
+     - Slack (ps)
+   * - 1
+     - ``u_feed.u_east.in_valid_reg``
+     - ``fte_data[33]_reg/D``
+     - 13 (8)
+     - 685.6
+     - 193.4
+     - -68.5
+     - -62.7
+   * - 2
+     - same
+     - ``fte_data[35]_reg/D``
+     - 13 (8)
+     - 685.6
+     - 193.3
+     - -68.5
+     - -62.6
+   * - 3
+     - same
+     - ``fte_data[18]_reg/D``
+     - 13 (8)
+     - 684.5
+     - 194.7
+     - -68.5
+     - -62.4
+   * - 4
+     - same
+     - ``fte_data[20]_reg/D``
+     - 13 (8)
+     - 684.2
+     - 194.7
+     - -68.5
+     - -62.0
+   * - 5
+     - same
+     - ``fte_data[498]_reg/D``
+     - 11 (5)
+     - 637.4
+     - 224.5
+     - -80.4
+     - -61.6
+   * - 6
+     - same
+     - ``fte_data[48]_reg/D``
+     - 13 (8)
+     - 684.9
+     - 192.9
+     - -68.9
+     - -61.6
+   * - 7
+     - same
+     - ``fte_data[509]_reg/D``
+     - 11 (5)
+     - 637.6
+     - 224.4
+     - -80.3
+     - -61.4
+   * - 8
+     - same
+     - ``fte_data[38]_reg/D``
+     - 13 (8)
+     - 684.3
+     - 193.9
+     - -68.5
+     - -61.4
+   * - 9
+     - same
+     - ``fte_data[51]_reg/D``
+     - 13 (8)
+     - 684.4
+     - 192.8
+     - -68.9
+     - -60.8
+   * - 10
+     - same
+     - ``fte_data[53]_reg/D``
+     - 13 (8)
+     - 684.5
+     - 192.4
+     - -68.9
+     - -60.5
+   * - 11
+     - same
+     - ``fte_data[503]_reg/D``
+     - 11 (5)
+     - 636.6
+     - 224.7
+     - -80.4
+     - -60.3
+   * - 12
+     - same
+     - ``fte_data[508]_reg/D``
+     - 11 (5)
+     - 635.8
+     - 224.5
+     - -80.4
+     - -59.4
+   * - 13
+     - same
+     - ``fte_data[493]_reg/D``
+     - 11 (5)
+     - 636.1
+     - 224.4
+     - -80.4
+     - -59.4
+   * - 14
+     - same
+     - ``fte_data[507]_reg/D``
+     - 11 (5)
+     - 635.5
+     - 224.4
+     - -80.4
+     - -59.1
+   * - 15
+     - same
+     - ``fte_data[352]_reg/D``
+     - 11 (5)
+     - 641.1
+     - 208.7
+     - -90.3
+     - -58.5
+   * - 16
+     - same
+     - ``fte_data[486]_reg/D``
+     - 11 (5)
+     - 634.6
+     - 224.0
+     - -80.3
+     - -57.7
+   * - 17
+     - same
+     - ``fte_data[506]_reg/D``
+     - 11 (5)
+     - 633.7
+     - 224.1
+     - -80.4
+     - -57.5
+   * - 18
+     - same
+     - ``fte_data[510]_reg/D``
+     - 11 (5)
+     - 633.4
+     - 224.1
+     - -80.3
+     - -56.7
+   * - 19
+     - same
+     - ``fte_data[347]_reg/D``
+     - 11 (5)
+     - 638.8
+     - 209.4
+     - -90.4
+     - -56.7
+   * - 20
+     - same
+     - ``fte_data[76]_reg/D``
+     - 13 (8)
+     - 684.5
+     - 190.5
+     - -65.1
+     - -55.0
+
+The 20 worst endpoints of run N's partition, from its ``6_final.odb`` with
+``6_final.spef`` timed as sign-off times it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Launch
+     - Capture
+     - Depth
+     - Cell (ps)
+     - Wire (ps)
+     - Skew (ps)
+     - Slack (ps)
+   * - 1
+     - ``u_composite.u_booth_yq.g_digit[5].low_reg``
+     - ``u_composite.g_lane[0].u_lane.form_rows[27]_reg/D``
+     - 19 (0)
+     - 825.2
+     - 16.9
+     - -20.3
+     - 25.1
+   * - 2
+     - ``u_composite.g_lane[0].u_lane.hx[6]_reg``
+     - ``u_composite.g_lane[1].u_lane.form_rows[119]_reg/D``
+     - 20 (0)
+     - 851.1
+     - 6.0
+     - -10.6
+     - 25.5
+   * - 3
+     - ``u_composite.g_lane[0].u_lane.t_q[4]_reg``
+     - ``u_composite.g_lane[0].u_lane.t_q[9]_reg/D``
+     - 20 (1)
+     - 850.0
+     - 6.0
+     - -9.4
+     - 26.7
+   * - 4
+     - ``u_composite.u_booth_by.g_digit[3].low_reg``
+     - ``u_composite.s3_hx_sum[9]_reg/D``
+     - 20 (2)
+     - 833.6
+     - 12.3
+     - -14.4
+     - 27.0
+   * - 5
+     - ``u_composite.g_lane[1].u_lane.t_q[3]_reg``
+     - ``u_composite.g_lane[1].u_lane.t_q[9]_reg/D``
+     - 21 (1)
+     - 837.0
+     - 11.3
+     - -7.6
+     - 27.1
+   * - 6
+     - ``u_composite.u_booth_ax.g_digit[4].low_reg``
+     - ``u_composite.s3_hx_sum[13]_reg/D``
+     - 18 (1)
+     - 838.7
+     - 13.3
+     - -11.9
+     - 28.2
+   * - 7
+     - ``u_composite.u_booth_yq.g_digit[5].low_reg``
+     - ``u_composite.g_lane[0].u_lane.form_rows[18]_reg/D``
+     - 18 (1)
+     - 829.4
+     - 15.8
+     - -19.0
+     - 28.4
+   * - 8
+     - ``u_composite.out_t_q[0]_reg``
+     - ``pixel_data[23]_reg/D``
+     - 20 (0)
+     - 850.9
+     - 11.4
+     - -3.9
+     - 29.1
+   * - 9
+     - ``u_composite.u_booth_yq.g_digit[5].low_reg``
+     - ``u_composite.g_lane[0].u_lane.form_rows[20]_reg/D``
+     - 20 (0)
+     - 823.9
+     - 15.6
+     - -18.9
+     - 29.2
+   * - 10
+     - ``u_composite.u_booth_by.g_digit[3].low_reg``
+     - ``u_composite.s3_hy_sum[14]_reg/D``
+     - 19 (2)
+     - 826.9
+     - 15.1
+     - -16.2
+     - 29.2
+   * - 11
+     - ``u_composite.out_t_q[7]_reg``
+     - ``pixel_data[7]_reg/D``
+     - 21 (2)
+     - 826.3
+     - 26.4
+     - -4.6
+     - 29.4
+   * - 12
+     - ``u_composite.u_booth_by.g_digit[3].low_reg``
+     - ``u_composite.s3_hx_sum[12]_reg/D``
+     - 18 (2)
+     - 831.6
+     - 12.8
+     - -12.9
+     - 30.2
+   * - 13
+     - ``u_composite.u_booth_yq.g_digit[4].low_reg``
+     - ``u_composite.g_lane[0].u_lane.form_rows[29]_reg/D``
+     - 21 (2)
+     - 829.3
+     - 10.3
+     - -16.8
+     - 31.0
+   * - 14
+     - ``u_composite.u_booth_by.g_digit[3].low_reg``
+     - ``u_composite.s3_hy_sum[13]_reg/D``
+     - 18 (2)
+     - 825.2
+     - 14.2
+     - -16.9
+     - 31.2
+   * - 15
+     - ``u_composite.u_booth_yq.g_digit[5].low_reg``
+     - ``u_composite.g_lane[0].u_lane.form_rows[10]_reg/D``
+     - 17 (1)
+     - 824.1
+     - 13.6
+     - -17.7
+     - 31.7
+   * - 16
+     - ``u_composite.u_booth_yq.g_digit[5].low_reg``
+     - ``u_composite.g_lane[0].u_lane.form_rows[31]_reg/D``
+     - 18 (0)
+     - 825.5
+     - 14.7
+     - -18.1
+     - 33.9
+   * - 17
+     - ``u_composite.g_lane[0].u_lane.form_rows[6]_reg``
+     - ``u_composite.g_lane[0].u_lane.s6_negative_reg/D``
+     - 20 (0)
+     - 828.8
+     - 17.4
+     - -13.6
+     - 34.3
+   * - 18
+     - ``u_composite.u_booth_ax.g_digit[4].low_reg``
+     - ``u_composite.s3_hy_sum[11]_reg/D``
+     - 17 (1)
+     - 832.1
+     - 11.2
+     - -15.9
+     - 34.9
+   * - 19
+     - ``u_composite.u_booth_ax.g_digit[3].low_reg``
+     - ``u_composite.s3_hx_sum[19]_reg/D``
+     - 18 (1)
+     - 814.5
+     - 14.6
+     - -29.2
+     - 35.0
+   * - 20
+     - ``u_composite.s3_hx_sum[2]_reg``
+     - ``u_composite.g_lane[0].u_lane.hx[27]_reg/D``
+     - 20 (0)
+     - 835.8
+     - 6.9
+     - -8.7
+     - 35.0
+
 The partition has no endpoint under +20 ps, and its worst paths are logic
 depth with little wire. The 1,239 swaps took 84.4 ps of cell delay off
 ``fte_data[33]``'s 13 cells and changed no clock arrival.
