@@ -185,3 +185,6 @@ beside the gate-level runs above, passed its nine groups in 813 s::
   ci: early        passed   187 s
   ci: ci-flow      passed   47 s
   ci: 9 passed, 0 failed
+
+On a clean clone of 5af0980, with the machine otherwise idle, CI passed the
+same nine groups in 748 s (mutants 553 s, the longest group).

@@ -25,10 +25,10 @@ flow; it has not been run, so main has no sign-off of its own yet. The
 next full build, release 1.2, starts from these sources with spare cells
 at both levels, and is planned from the analyses of the released layouts
 in `runs/release_layout_analysis.rst`. CI (`.ci/run`) on a clean clone of
-fa41316 with an empty HOME passed its nine groups (model, cases, unit
+5af0980 with an empty HOME passed its nine groups (model, cases, unit
 benches, sign-off's lock, design and bench groups at both levels,
 coverage, mutants, the early checks and the partition through global
-placement) in 13 min 33 s.
+placement) in 12 min 28 s; later commits change only documents.
 
 | Release | Commit | Revision | Built by | Rebuild from a checkout of |
 |---|---|---|---|---|
