@@ -74,6 +74,20 @@ module manuka_rast (
   logic [23:0]       cfg_bg;
   logic [9:0]        cfg_tmin;
   logic              cfg_hold;
+  logic              axil_enable;
+  logic              gs_enable;
+  logic              gs_cfg_enable;
+  logic              px_enable;
+  logic              ftw_enable;
+  logic              fte_enable;
+  logic              regs_awready;
+  logic              regs_wready;
+  logic              regs_arready;
+  logic              regs_bvalid;
+  logic              regs_rvalid;
+  logic              dispatch_px_tvalid;
+  logic              feed_ftw_ready;
+  logic              feed_fte_valid;
   logic [2:0]        clear_toggle;
   logic              status_row_range;
   logic              status_table_ovf;
@@ -145,26 +159,82 @@ module manuka_rast (
     .tile_reset_n     (tile_reset_n)
   );
 
+  // Handshake enables, one for each port group, each placed beside its
+  // pins. A reset empties the logic behind a port only at its third edge,
+  // so from its first edge until then these hold the port's readies and
+  // valids low, and its incoming valids and readies with them, so that the
+  // block and its neighbour agree that nothing was taken.
+  port_enable u_axil_enable (
+    .clk       (ctl_clock),
+    .rst_in_n  (ctl_rst_n),
+    .test_mode (test_mode),
+    .enable    (axil_enable)
+  );
+
+  port_enable u_gs_enable (
+    .clk       (core_clock),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .enable    (gs_enable)
+  );
+
+  port_enable u_gs_cfg_enable (
+    .clk       (ctl_clock),
+    .rst_in_n  (ctl_rst_n),
+    .test_mode (test_mode),
+    .enable    (gs_cfg_enable)
+  );
+
+  port_enable u_px_enable (
+    .clk       (core_clock),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .enable    (px_enable)
+  );
+
+  port_enable u_ftw_enable (
+    .clk       (core_clock),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .enable    (ftw_enable)
+  );
+
+  port_enable u_fte_enable (
+    .clk       (core_clock),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .enable    (fte_enable)
+  );
+
+  assign axil_awready = regs_awready && axil_enable;
+  assign axil_wready = regs_wready && axil_enable;
+  assign axil_arready = regs_arready && axil_enable;
+  assign axil_bvalid = regs_bvalid && axil_enable;
+  assign axil_rvalid = regs_rvalid && axil_enable;
+  assign px_tvalid = dispatch_px_tvalid && px_enable;
+  assign ftw_ready = feed_ftw_ready && ftw_enable;
+  assign fte_valid = feed_fte_valid && fte_enable;
+
   axil_regs #(
     .LANES (LANES)
   ) u_regs (
     .clk               (ctl_clock),
     .rst_n             (ctl_reset_n),
-    .axil_awvalid      (axil_awvalid),
-    .axil_awready      (axil_awready),
+    .axil_awvalid      (axil_awvalid && axil_enable),
+    .axil_awready      (regs_awready),
     .axil_awaddr       (axil_awaddr),
-    .axil_wvalid       (axil_wvalid),
-    .axil_wready       (axil_wready),
+    .axil_wvalid       (axil_wvalid && axil_enable),
+    .axil_wready       (regs_wready),
     .axil_wdata        (axil_wdata),
     .axil_wstrb        (axil_wstrb),
-    .axil_bvalid       (axil_bvalid),
-    .axil_bready       (axil_bready),
+    .axil_bvalid       (regs_bvalid),
+    .axil_bready       (axil_bready && axil_enable),
     .axil_bresp        (axil_bresp),
-    .axil_arvalid      (axil_arvalid),
-    .axil_arready      (axil_arready),
+    .axil_arvalid      (axil_arvalid && axil_enable),
+    .axil_arready      (regs_arready),
     .axil_araddr       (axil_araddr),
-    .axil_rvalid       (axil_rvalid),
-    .axil_rready       (axil_rready),
+    .axil_rvalid       (regs_rvalid),
+    .axil_rready       (axil_rready && axil_enable),
     .axil_rdata        (axil_rdata),
     .axil_rresp        (axil_rresp),
     .cfg_fx            (cfg_fx),
@@ -198,6 +268,8 @@ module manuka_rast (
     .cfg_cy        (cfg_cy),
     .cfg_znear     (cfg_znear),
     .cfg_hold      (cfg_hold),
+    .port_enable   (gs_enable),
+    .cfg_enable    (gs_cfg_enable),
     .bank_free     (bank_free),
     .band_start    (band_start),
     .band_row      (band_row),
@@ -278,8 +350,8 @@ module manuka_rast (
     .tile_px_tdata    (tile_px_tdata),
     .tile_px_tlast    (tile_px_tlast),
     .tile_px_tuser    (tile_px_tuser),
-    .px_tvalid        (px_tvalid),
-    .px_tready        (px_tready),
+    .px_tvalid        (dispatch_px_tvalid),
+    .px_tready        (px_tready && px_enable),
     .px_tdata         (px_tdata),
     .px_tlast         (px_tlast),
     .px_tuser         (px_tuser),
@@ -295,11 +367,11 @@ module manuka_rast (
   feedthrough u_feed (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
-    .ftw_valid (ftw_valid),
-    .ftw_ready (ftw_ready),
+    .ftw_valid (ftw_valid && ftw_enable),
+    .ftw_ready (feed_ftw_ready),
     .ftw_data  (ftw_data),
-    .fte_valid (fte_valid),
-    .fte_ready (fte_ready),
+    .fte_valid (feed_fte_valid),
+    .fte_ready (fte_ready && fte_enable),
     .fte_data  (fte_data)
   );
 

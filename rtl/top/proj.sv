@@ -21,6 +21,8 @@ module proj (
   input  logic [15:0]  cfg_cy,
   input  logic [15:0]  cfg_znear,
   input  logic         cfg_hold,
+  input  logic         port_enable,
+  input  logic         cfg_enable,
   input  logic         bank_free,
   output logic         band_start,
   output logic [4:0]   band_row,
@@ -85,7 +87,7 @@ module proj (
     end else if (shift < 12'sd2) begin
       outside = 1'b1;
     end else if (shift == 12'sd2) begin
-      outside = !value[25] || (value[14:0] != 15'd0);
+      outside = !value[25] || (value[14:2] != 13'd0);
     end
     to_mean = {outside, value[25] ? 14'(-magnitude) : magnitude};
   endfunction
@@ -159,7 +161,10 @@ module proj (
   logic        empty;
   logic        take_band;
 
-  assign accept = tready_q && gs_tvalid;
+  // The enables fall as soon as a reset is asserted, a cycle or more ahead
+  // of cfg_hold and rst_n, so both the port and the acceptance use them
+  assign gs_tready = tready_q && port_enable && (cfg_enable || !band_first_q);
+  assign accept = gs_tready && gs_tvalid;
   assign take_band = accept && band_first_q;
   assign empty = !(|valid_q) && !out_valid_q && !end_pending_q && !band_end_q;
 
@@ -171,7 +176,9 @@ module proj (
       band_row_q <= '0;
       band_keyframe_q <= 1'b0;
     end else begin
-      tready_q <= phase_q[CONTROL][2] && gs_tvalid && (!band_first_q || (empty && bank_free && !cfg_hold));
+      // Raised only when the gated clock runs at the slot's edge, which it
+      // does for a waiting beat or a busy pipeline (clk_rst)
+      tready_q <= phase_q[CONTROL][2] && (gs_tvalid || busy) && (!band_first_q || (empty && bank_free && !cfg_hold));
       band_start_q <= take_band;
       if (accept) begin
         band_first_q <= gs_tlast;
@@ -864,7 +871,6 @@ module proj (
 
   assign out_record = {mean_x_q[11], mean_y_q[11], depth_q[11], color_q[11][7:0], color_q[11][31:8], conic_q, last_column_q, first_column_q};
 
-  assign gs_tready = tready_q;
   assign band_start = band_start_q;
   assign band_row = band_row_q;
   assign band_keyframe = band_keyframe_q;

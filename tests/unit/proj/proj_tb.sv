@@ -60,6 +60,8 @@ module proj_tb;
     .cfg_cy        (cfg_cy),
     .cfg_znear     (cfg_znear),
     .cfg_hold      (cfg_hold),
+    .port_enable   (1'b1),
+    .cfg_enable    (1'b1),
     .bank_free     (bank_free),
     .band_start    (band_start),
     .band_row      (band_row),
@@ -107,6 +109,7 @@ module proj_tb;
   int last_end_cycle = -100;
   int idle_cycles = 0;
   logic valid_seen_q = 1'b0;
+  logic busy_seen_q = 1'b0;
   logic in_reset_q = 1'b1;
   logic ready_allowed_q = 1'b0;
 
@@ -127,8 +130,9 @@ module proj_tb;
         if (!gate_open) begin
           fail("beat taken on a stopped clock");
         end
-        if (!valid_seen_q) begin
-          fail("beat taken on the first edge after gs_tvalid rose");
+        // The gate opens on gs_tvalid one edge late, unless busy held it open
+        if (!valid_seen_q && !busy_seen_q) begin
+          fail("beat taken on the first edge after gs_tvalid rose, with the pipeline idle");
         end
         if (cycle - last_accept < 4) begin
           fail($sformatf("beats %0d cycles apart", cycle - last_accept));
@@ -182,6 +186,7 @@ module proj_tb;
       end
     end
     valid_seen_q <= gs_tvalid;
+    busy_seen_q <= busy;
 
     // Nothing moves while the core is in reset
     in_reset_q <= !rst_n;
