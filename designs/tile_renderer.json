@@ -75,6 +75,7 @@
    "rtl/top/if_unpack.sv",
    "rtl/top/manuka_rast.sv",
    "rtl/top/merge_stage.sv",
+   "rtl/top/port_enable.sv",
    "rtl/top/proj.sv",
    "rtl/top/proj_conic.sv",
    "rtl/top/proj_extent.sv",

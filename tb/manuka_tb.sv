@@ -16,11 +16,17 @@ module manuka_tb;
   localparam int CORE_READY_CYCLES = 12;
   localparam int CTL_READY_CYCLES = 6;
 
-  // A reset is asserted through a synchronizer, retiming flops and
-  // distribution registers, so outputs are judged low only after this many
-  // edges of their own clock.
+  // Edges of a reset after which the bench presents a first beat during it
   localparam int CORE_RESET_LAG = 10;
   localparam int CTL_RESET_LAG = 5;
+
+  // First beats around an AXI4-Lite reset, presented from 6 clk cycles
+  // before it falls to 2 after
+  localparam int FIRST_BEAT_EARLIEST = -6;
+  localparam int FIRST_BEAT_TRIALS = 9;
+
+  // Cycles from one handshake to the next beat's slot on the Gaussian stream
+  localparam int GS_SLOT_CYCLES = 4;
 
   localparam int PARTITIONS = 4;
   localparam int BIST_CYCLES = 5120;
@@ -38,6 +44,7 @@ module manuka_tb;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_LANES = 8'h04;
+  localparam logic [7:0] ADDR_FX = 8'h08;
   localparam logic [7:0] ADDR_BG = 8'h1C;
   localparam logic [7:0] ADDR_TMIN = 8'h20;
   localparam logic [7:0] ADDR_STATUS = 8'h24;
@@ -348,6 +355,7 @@ module manuka_tb;
   // Gaussian stream
 
   int gs_gap_percent;
+  int gs_slot_gap;
   bit stream_abort;
   bit stream_busy;
 
@@ -383,7 +391,13 @@ module manuka_tb;
     last_accept = 0;
     for (int i = 0; i < count; i++) begin
       waited = 1'b0;
-      if (i > 0 && gs_gap_percent > 0 && $urandom_range(99) < gs_gap_percent) begin
+      if (i > 0 && gs_slot_gap > 0) begin
+        waited = 1'b1;
+        repeat (gs_slot_gap) begin
+          @(negedge clk);
+          gs_idle();
+        end
+      end else if (i > 0 && gs_gap_percent > 0 && $urandom_range(99) < gs_gap_percent) begin
         waited = 1'b1;
         gap = $urandom_range(8, 1);
         repeat (gap) begin
@@ -413,7 +427,20 @@ module manuka_tb;
       if (i > 0 && !waited && cycle - last_accept > 4) begin
         error($sformatf("gs_tready low for %0d cycles inside a band", cycle - last_accept - 4));
       end
+
+      // A beat that comes back within its slot is taken in that slot
+      if (i > 0 && gs_slot_gap > 0 && gs_slot_gap < GS_SLOT_CYCLES
+          && cycle - last_accept != GS_SLOT_CYCLES) begin
+        error($sformatf("beat %0d of row %0d taken %0d cycles after the one before, expected %0d",
+                        i, band_row(band), cycle - last_accept, GS_SLOT_CYCLES));
+      end
       last_accept = cycle;
+
+      // The AXI4-Lite domain holds a first beat for the whole of its reset
+      if (i == 0 && !ctl_rst_n) begin
+        error($sformatf("first beat of row %0d taken at a clk edge that samples ctl_rst_n low",
+                        band_row(band)));
+      end
       if (i == 0) begin
         band_accepted[band] = 1'b1;
         band_accept_cycle[band] = cycle;
@@ -589,7 +616,17 @@ module manuka_tb;
   int core_since_release;
   longint core_release_cycle;
   longint ctl_release_cycle;
+  // The first clk edge that samples the AXI4-Lite reset low
+  longint ctl_fall_cycle;
   bit axil_abort;
+
+  function automatic string core_reset_message(input string name);
+    return $sformatf("%s high at clk edge %0d of the core reset", name, core_reset_edges);
+  endfunction
+
+  function automatic string ctl_reset_message(input string name);
+    return $sformatf("%s high at ctl_clk edge %0d of the AXI4-Lite reset", name, ctl_reset_edges);
+  endfunction
 
   function automatic bit in_reset_recovery();
     return core_since_release < 2;
@@ -609,11 +646,12 @@ module manuka_tb;
         core_since_release++;
       end
     end
-    if (checks_on && !rst_n && core_reset_edges > CORE_RESET_LAG) begin
-      if (gs_tready) error("gs_tready high during the core reset");
-      if (ftw_ready) error("ftw_ready high during the core reset");
-      if (px_tvalid) error("px_tvalid high during the core reset");
-      if (fte_valid) error("fte_valid high during the core reset");
+    // From the first edge that samples the reset low
+    if (checks_on && !rst_n) begin
+      if (gs_tready) error(core_reset_message("gs_tready"));
+      if (ftw_ready) error(core_reset_message("ftw_ready"));
+      if (px_tvalid) error(core_reset_message("px_tvalid"));
+      if (fte_valid) error(core_reset_message("fte_valid"));
     end
   end
 
@@ -626,13 +664,12 @@ module manuka_tb;
       end
       ctl_reset_edges = 0;
     end
-    if (checks_on && !ctl_rst_n && ctl_reset_edges > CTL_RESET_LAG) begin
-      if (axil_awready || axil_wready || axil_arready) begin
-        error("an AXI4-Lite ready is high during the AXI4-Lite reset");
-      end
-      if (axil_bvalid || axil_rvalid) begin
-        error("an AXI4-Lite valid is high during the AXI4-Lite reset");
-      end
+    if (checks_on && !ctl_rst_n) begin
+      if (axil_awready) error(ctl_reset_message("axil_awready"));
+      if (axil_wready) error(ctl_reset_message("axil_wready"));
+      if (axil_arready) error(ctl_reset_message("axil_arready"));
+      if (axil_bvalid) error(ctl_reset_message("axil_bvalid"));
+      if (axil_rvalid) error(ctl_reset_message("axil_rvalid"));
     end
   end
 
@@ -663,6 +700,7 @@ module manuka_tb;
     end
     if (ctl) begin
       ctl_rst_n = 1'b0;
+      ctl_fall_cycle = cycle;
       axil_abort = 1'b1;
       registers_to_default();
     end
@@ -1171,12 +1209,12 @@ module manuka_tb;
     end
   endtask
 
-  task automatic send_all();
-    for (int b = 0; b < band_total; b++) begin
+  task automatic send_all(input int first = 0);
+    for (int b = first; b < band_total; b++) begin
       prepare_config(b);
       send_band(b);
     end
-    for (int b = 0; b < band_total; b++) begin
+    for (int b = first; b < band_total; b++) begin
       wait_band(b);
     end
   endtask
@@ -1630,6 +1668,71 @@ module manuka_tb;
     check_registers();
   endtask
 
+  // The twin of a band, with the same beats and the configuration written
+  // before an AXI4-Lite reset, stands in for it once its first beat turns
+  // out to have been taken before the reset fell
+  task automatic stand_in(input int band, input int twin);
+    row_band[band_row(twin)] = twin;
+    band_state[twin] = SENT;
+    band_epoch[twin] = band_epoch[band];
+    band_accepted[twin] = 1'b1;
+    band_accept_cycle[twin] = band_accept_cycle[band];
+    band_state[band] = UNSENT;
+    band_accepted[band] = 1'b0;
+  endtask
+
+  // A band's first beat presented offset clk cycles after an AXI4-Lite
+  // reset falls (before it where negative), with FX 0x2400 written and
+  // answered and the core idle. The reset falls between two edges and lasts
+  // its minimum length. Its first beat may only be taken before the fall,
+  // with FX 0x2400, or after the reset has ended, with the reset values.
+  task automatic first_beat_around_ctl_reset(input int band, input int offset);
+    int twin;
+    int taken;
+    longint start;
+    twin = band + 1;
+    if (band_row(twin) != band_row(band) || band_register(twin, 2) == band_register(band, 2)) begin
+      error($sformatf("bench: band %0d is not followed by its twin", band));
+    end
+    prepare_config(twin);
+    require_config(twin);
+
+    // Either phase of ctl_clk
+    wait_cycles(int'($urandom_range(1)));
+    start = cycle;
+    fork
+      begin
+        wait_cycles(offset - FIRST_BEAT_EARLIEST);
+        send_band(band);
+      end
+      begin
+        wait_cycles(-FIRST_BEAT_EARLIEST);
+        #(period_ns * random_phase() / 10.0);
+        apply_reset(1'b0, 1'b1, CTL_RESET_CYCLES);
+      end
+      begin
+        wait_accepted(band);
+        while (ctl_fall_cycle < start) begin
+          @(negedge clk);
+        end
+        if (band_accept_cycle[band] < ctl_fall_cycle) begin
+          stand_in(band, twin);
+        end
+      end
+    join
+    taken = (band_state[twin] == SENT) ? twin : band;
+    $display("NOTE first beat presented %0d cycles after ctl_rst_n fell, taken %0d after (FX %h)",
+             offset, band_accept_cycle[taken] - ctl_fall_cycle, band_register(taken, 2));
+    if (taken == band && band_accept_cycle[band] - ctl_release_cycle > 2 * CTL_READY_CYCLES + 4)
+    begin
+      error($sformatf("first beat taken %0d cycles after the AXI4-Lite reset",
+                      band_accept_cycle[band] - ctl_release_cycle + 1));
+    end
+    require_config(band);
+    wait_band(taken);
+    check_registers();
+  endtask
+
   // Each band's configuration is written while the previous band streams,
   // after its first beat was accepted. The last four bands are empty, on
   // rows 28 to 31, and have the reset configuration.
@@ -1641,7 +1744,7 @@ module manuka_tb;
     read_identity(lanes);
     check_register_map();
     axil_random_ready = 1'b1;
-    configured = band_total - 4;
+    configured = band_total - 4 - 2 * FIRST_BEAT_TRIALS;
     prepare_config(0);
     check_registers();
     for (int b = 0; b < configured; b++) begin
@@ -1676,6 +1779,12 @@ module manuka_tb;
     clear_at_first_beat(configured + 3, 1);
     wait_band(configured + 3);
     expect_register(ADDR_STATUS, 32'h0, ROW_RANGE);
+
+    // First beats around an AXI4-Lite reset, each band followed by its twin
+    axil_random_ready = 1'b0;
+    for (int k = 0; k < FIRST_BEAT_TRIALS; k++) begin
+      first_beat_around_ctl_reset(configured + 4 + 2 * k, FIRST_BEAT_EARLIEST + k);
+    end
     check_end();
   endtask
 
@@ -1683,6 +1792,14 @@ module manuka_tb;
     int lanes;
     initial_reset();
     read_identity(lanes);
+
+    // With both banks free, a beat presented three cycles after the
+    // handshake before it is taken in the next slot, four cycles after
+    require_config(0);
+    gs_slot_gap = GS_SLOT_CYCLES - 1;
+    send_band(0);
+    gs_slot_gap = 0;
+    wait_band(0);
 
     // Feed-through at full rate, never stalled
     feed_mode = FEED_FULL;
@@ -1707,7 +1824,7 @@ module manuka_tb;
     px_percent = 60;
     axil_random_ready = 1'b1;
     fork
-      send_all();
+      send_all(1);
       begin
         while (band_state[band_total - 1] != DONE) begin
           wait_cycles(int'($urandom_range(1500, 200)));
@@ -1922,10 +2039,31 @@ module manuka_tb;
     return (phase >= 5) ? phase + 1 : phase;
   endfunction
 
+  // The bench changes a reset between two rising edges of clk, and waits for
+  // it by looking at falling edges of clk. A wait on a reset that starts in
+  // the time step in which the reset falls hides that edge from the design's
+  // asynchronous resets in Verilator 5, so no process waits on one. The #0
+  // lets a release made at the same falling edge show.
+  task automatic wait_core_reset(input bit asserted);
+    #0;
+    while (rst_n == asserted) begin
+      @(negedge clk);
+      #0;
+    end
+  endtask
+
+  task automatic wait_ctl_reset(input bit asserted);
+    #0;
+    while (ctl_rst_n == asserted) begin
+      @(negedge clk);
+      #0;
+    end
+  endtask
+
   // Presents a band's first beat during a core reset, once the outputs must
   // be low, and checks that it is taken soon after the release.
   task automatic send_after_core_reset(input int band);
-    wait (!rst_n);
+    wait_core_reset(1'b1);
     while (!rst_n && core_reset_edges <= CORE_RESET_LAG) begin
       @(negedge clk);
     end
@@ -1941,7 +2079,7 @@ module manuka_tb;
 
   // The same for an AXI4-Lite reset, which holds a first beat until it ends
   task automatic send_after_ctl_reset(input int band);
-    wait (!ctl_rst_n);
+    wait_ctl_reset(1'b1);
     while (!ctl_rst_n && ctl_reset_edges <= CTL_RESET_LAG) begin
       @(negedge clk);
     end
@@ -1975,9 +2113,150 @@ module manuka_tb;
     end
   endtask
 
+  // A write to FX whose response waits with axil_bready low, and a read of
+  // ID whose data waits with axil_rready low, when the AXI4-Lite reset
+  // falls. Both are lost, and FX returns to its reset value.
+  task automatic ctl_reset_with_responses();
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int waited;
+    sync_ctl();
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    axil_awaddr = ADDR_FX;
+    axil_wdata = 32'h0000_2400;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_araddr = ADDR_ID;
+    axil_arvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge ctl_clk);
+      if (axil_awvalid && axil_awready) address_done = 1'b1;
+      if (axil_wvalid && axil_wready) data_done = 1'b1;
+      if (axil_arvalid && axil_arready) read_done = 1'b1;
+      if (address_done && data_done && read_done && axil_bvalid && axil_rvalid) begin
+        if (axil_rdata != BLOCK_ID) begin
+          error($sformatf("ID reads %h", axil_rdata));
+        end
+        break;
+      end
+      waited++;
+      if (waited > AXIL_TIMEOUT) begin
+        error("write to FX and read of ID not answered");
+        break;
+      end
+      @(negedge clk);
+      if (address_done) axil_awvalid = 1'b0;
+      if (data_done) axil_wvalid = 1'b0;
+      if (read_done) axil_arvalid = 1'b0;
+    end
+    @(negedge clk);
+    write_idle();
+    read_idle();
+    note_write(ADDR_FX, 32'h0000_2400, 4'hF);
+
+    wait_cycles(int'($urandom_range(3)));
+    #(period_ns * random_phase() / 10.0);
+    apply_reset(1'b0, 1'b1, CTL_RESET_CYCLES);
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    repeat (CTL_READY_CYCLES + 2) begin
+      @(posedge ctl_clk);
+      if (axil_bvalid || axil_rvalid) begin
+        error("a response from before the AXI4-Lite reset came after it");
+      end
+    end
+    @(negedge clk);
+    check_registers();
+  endtask
+
+  // A write and a read presented with nothing pending, from the moment the
+  // AXI4-Lite reset falls. Neither may be taken at an edge of the reset,
+  // and both complete once it has ended.
+  task automatic ctl_reset_with_requests();
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit response_done;
+    bit read_data_done;
+    longint address_edge;
+    longint read_edge;
+    int waited;
+    sync_ctl();
+    wait_cycles(int'($urandom_range(3)));
+    #(period_ns * random_phase() / 10.0);
+    fork
+      apply_reset(1'b0, 1'b1, CTL_RESET_CYCLES);
+      begin
+        axil_awaddr = ADDR_BG;
+        axil_wdata = 32'h0012_3456;
+        axil_wstrb = 4'hF;
+        axil_awvalid = 1'b1;
+        axil_wvalid = 1'b1;
+        axil_araddr = ADDR_ID;
+        axil_arvalid = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        read_done = 1'b0;
+        response_done = 1'b0;
+        read_data_done = 1'b0;
+        address_edge = -1;
+        read_edge = -1;
+        waited = 0;
+        while (!(response_done && read_data_done)) begin
+          @(posedge ctl_clk);
+          if (ctl_rst_n) begin
+            if (axil_awvalid && axil_awready) begin
+              address_done = 1'b1;
+              address_edge = cycle;
+            end
+            if (axil_wvalid && axil_wready) data_done = 1'b1;
+            if (axil_arvalid && axil_arready) begin
+              read_done = 1'b1;
+              read_edge = cycle;
+            end
+            if (axil_bvalid && axil_bready) response_done = 1'b1;
+            if (axil_rvalid && axil_rready) begin
+              read_data_done = 1'b1;
+              if (axil_rdata != BLOCK_ID) begin
+                error($sformatf("ID reads %h after the AXI4-Lite reset", axil_rdata));
+              end
+            end
+          end
+          waited++;
+          if (waited > AXIL_TIMEOUT) begin
+            error("write and read presented during the AXI4-Lite reset never completed");
+            break;
+          end
+          @(negedge clk);
+          if (address_done) axil_awvalid = 1'b0;
+          if (data_done) axil_wvalid = 1'b0;
+          if (read_done) axil_arvalid = 1'b0;
+        end
+      end
+    join
+    write_idle();
+    read_idle();
+    if (response_done) begin
+      note_write(ADDR_BG, 32'h0012_3456, 4'hF);
+    end
+    if (address_edge - ctl_release_cycle > 2 * CTL_READY_CYCLES
+        || read_edge - ctl_release_cycle > 2 * CTL_READY_CYCLES) begin
+      error($sformatf("requests taken %0d and %0d clk cycles after the AXI4-Lite reset",
+                      address_edge - ctl_release_cycle, read_edge - ctl_release_cycle));
+    end
+    check_registers();
+  endtask
+
   task automatic check_feed_after_reset();
-    wait (!rst_n);
-    wait (rst_n);
+    wait_core_reset(1'b1);
+    wait_core_reset(1'b0);
     wait_cycles(CORE_READY_CYCLES + 4);
     if (feed_first_after_reset < 0
         || feed_first_after_reset - core_release_cycle > CORE_READY_CYCLES) begin
@@ -2010,7 +2289,7 @@ module manuka_tb;
             error($sformatf("STATUS reads %h during the core reset", data));
           end
         end
-        wait (rst_n);
+        wait_core_reset(1'b0);
         first_cycle_access(ctl ? CTL_READY_CYCLES : 0);
       end
     join
@@ -2050,6 +2329,7 @@ module manuka_tb;
     int lanes;
     int band;
     int phases;
+    int waited;
     bit written;
     string kind;
     initial_reset();
@@ -2069,17 +2349,38 @@ module manuka_tb;
     expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
 
     // Core reset with bands, pixels and feed-through beats in flight; the
-    // first band has overflowed the table, and the flags must be lost.
+    // first band has overflowed the table, and the flags must be lost. A
+    // tile is half sent with px_tready high one cycle in three, and the
+    // feed-through is offered a beat in every cycle with fte_ready high one
+    // cycle in three. The reset falls between two edges where every ready
+    // and valid output of the clk domain is high, so that each must be low
+    // from the first edge that samples it.
     prepare_config(0);
     send_band(0);
     wait_cycles(200);
     expect_register(ADDR_STATUS, 32'h15, 32'h17);
-    start_band(1);
-    while (!(band_tiles[0] >= 3 && in_tile && tile_beat > 40 && tile_beat < 200
-             && feed_queue.size() > 0)) begin
+    px_percent = 33;
+    fte_percent = 33;
+    feed_mode = FEED_FULL;
+
+    // The next band streams while the first tiles leave
+    while (!in_tile) begin
       @(negedge clk);
     end
-    core_reset_episode(1'b0, 2, 0);
+    start_band(1);
+    waited = 0;
+    while (!(in_tile && tile_beat > 40 && tile_beat < 200 && feed_queue.size() > 0
+             && gs_tready && px_tvalid && ftw_ready && fte_valid)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) begin
+        error("bench: no cycle with gs_tready, px_tvalid, ftw_ready and fte_valid high");
+        break;
+      end
+    end
+    $display("NOTE cycle %0d: core reset at tile beat %0d, with %0d beats of the next band taken",
+             cycle, tile_beat, band_taken[1]);
+    core_reset_episode(1'b0, 2, random_phase());
     if (band_state[0] != LOST || band_state[1] != LOST) begin
       error("bands in flight survived the core reset");
     end
@@ -2117,6 +2418,13 @@ module manuka_tb;
     check_registers();
     expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
     px_mode = READY_RANDOM;
+
+    // AXI4-Lite resets with a write response and read data waiting, and
+    // with a write and a read presented from the first cycle of the reset
+    $display("NOTE cycle %0d: AXI4-Lite resets with responses waiting and requests presented",
+             cycle);
+    ctl_reset_with_responses();
+    ctl_reset_with_requests();
 
     // Minimum-length resets from a random start; the first cuts a band's
     // stream and the others hit at any point of a band.
@@ -2297,6 +2605,8 @@ module manuka_tb;
     core_since_release = 0;
     core_release_cycle = 0;
     ctl_release_cycle = 0;
+    ctl_fall_cycle = -1;
+    gs_slot_gap = 0;
     bist_idle_edges = 0;
     ctl_edge_cycle = 0;
     last_read_edge = -1;
@@ -2331,7 +2641,8 @@ module manuka_tb;
     end
     load_cases();
     fork
-      watchdog((test_name == "workload" || test_name == "resets") ? 600_000 : 250_000);
+      watchdog((test_name == "workload" || test_name == "resets" || test_name == "config")
+               ? 600_000 : 250_000);
     join_none
     $display("NOTE run %s: %0d bands, clk period %0.3f ns", test_name, band_total, period_ns);
     case (test_name)

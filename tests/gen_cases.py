@@ -9,6 +9,7 @@ import argparse
 import random
 import sys
 from dataclasses import replace
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -19,7 +20,7 @@ from manuka.band import gather, render_stream  # noqa: E402
 from manuka.formats import REVISION, Config, unpack_record  # noqa: E402
 from manuka.ifloat import if_to_fix  # noqa: E402
 from manuka.project import project, project_trace  # noqa: E402
-from manuka.render import composite_tile, splat_alpha, tile_order  # noqa: E402
+from manuka.render import composite_tile, render_tile, splat_alpha, tile_order  # noqa: E402
 
 import scenes  # noqa: E402
 from scenes import FP16_INF, FP16_NAN, Band, fp16, gaussian, raw_gaussian  # noqa: E402
@@ -88,6 +89,11 @@ SWEEP_PHASES = 6
 CFG_1 = Config(fx=0x1C3F, fy=0x247E, cx=0x1300, cy=0x0F80, znear=0x0040, bg=0x102030, tmin=0x100)
 CFG_2 = Config(fx=0x25E9, fy=0x1A00, cx=0x1500, cy=0x0E80, znear=0x0010, bg=0xC08040, tmin=0x001)
 CFG_3 = Config(znear=0x0100, bg=0x00FF00, tmin=0x040)
+# FX written ahead of an AXI4-Lite reset, which returns it to 0x2000
+CFG_WRITTEN_FX = Config(fx=0x2400)
+# First beats presented from 6 cycles before to 2 cycles after an AXI4-Lite
+# reset falls, one band and its twin for each
+FIRST_BEAT_TRIALS = 9
 
 
 # Runs
@@ -388,6 +394,49 @@ def form_reach(record: int, row: int) -> int:
     return reach
 
 
+# Means that truncate toward zero to -8192, the lowest that step 7 of the
+# projection keeps ('Manuka-RAST arithmetic', section 'Projection'). With
+# CX = 0x13FF the first has PX x 8 = -8192.5, and pixel 0 of column 0 on row
+# 15 reads 0x0021008800000021. The others have PX x 8 or PY x 8 at -8192.25
+# and -8192.75.
+MEAN_EDGE_CONFIG = Config(cx=0x13FF, bg=0x000000, tmin=0x000)
+MEAN_EDGE_SPLAT = {"x": 0xC140, "y": 0x0000, "z": 0x3C00, "s_xx": 0x3C00, "s_yy": 0x3C00}
+MEAN_EDGE_PIXEL = 0x0021008800000021
+MEAN_QUARTER_SPLATS = (
+    ({"x": 0xBD55, "z": 0x3810, "s_xx": 0x3C00, "s_yy": 0x3C00}, "x", Fraction(-32769, 4)),
+    ({"x": 0xBD44, "z": 0x3803, "s_xx": 0x3C00, "s_yy": 0x3C00}, "x", Fraction(-32771, 4)),
+    ({"y": 0xBCF5, "z": 0x3804, "s_xx": 0x3C00, "s_yy": 0x3C00}, "y", Fraction(-32769, 4)),
+    ({"y": 0xBCFA, "z": 0x3808, "s_xx": 0x3C00, "s_yy": 0x3C00}, "y", Fraction(-32771, 4)),
+)
+MEAN_QUARTER_COLORS = ((255, 0, 0), (0, 255, 0), (0, 0, 255), (255, 255, 255))
+
+
+def mean_edge_bands() -> list:
+    """One band with the -8192.5 splat alone, and one with the other four."""
+    t = project_trace(raw_gaussian(MEAN_EDGE_SPLAT), 15, MEAN_EDGE_CONFIG)
+    assert t["PX"].to_fraction() * 8 == Fraction(-16385, 2) and t["mean_x"] == -8192
+    single = Band(15, config=MEAN_EDGE_CONFIG)
+    single.add(raw_gaussian(MEAN_EDGE_SPLAT, opac=255, color=(255, 0, 0)))
+    record = project(single.beats[0][0], single.row, MEAN_EDGE_CONFIG)
+    assert render_tile([record], 0, single.row, 0, 0)[0] == MEAN_EDGE_PIXEL
+
+    quarters = Band(16, config=MEAN_EDGE_CONFIG)
+    records = []
+    for (fields, axis, mean), color in zip(MEAN_QUARTER_SPLATS, MEAN_QUARTER_COLORS):
+        tdata = raw_gaussian(fields, opac=255, color=color)
+        t = project_trace(tdata, quarters.row, MEAN_EDGE_CONFIG)
+        assert t["P" + axis.upper()].to_fraction() * 8 == mean, (fields, axis)
+        assert t["mean_" + axis] == -8192 and "record" in t, (fields, axis)
+        quarters.add(tdata)
+        records.append(t["record"])
+
+    # Each of the four shows in the pixels, so that culling any one of them fails
+    whole = render_tile(records, 0, quarters.row, 0, 0)
+    for i in range(len(records)):
+        assert render_tile(records[:i] + records[i + 1:], 0, quarters.row, 0, 0) != whole, i
+    return [single, quarters]
+
+
 def run_cull(rng):
     """Every culling rule, the edges of the rules, a band on row 31, and wide
     correlated splats."""
@@ -427,7 +476,7 @@ def run_cull(rng):
     scenes.scatter(wide, rng, 10)
     rng.shuffle(wide.beats)
     bands.append(wide)
-    return bands, {}
+    return bands + mean_edge_bands(), {}
 
 
 def run_config(rng):
@@ -448,7 +497,18 @@ def run_config(rng):
 
     # STATUS.ROW_RANGE against clears written around the first beat
     bands += [empty_band(row, rng) for row in (28, 29, 30, 31)]
-    return bands, {}
+
+    # A first beat around an AXI4-Lite reset, with FX 0x2400 written before
+    # it. The band as the reset values render it is followed by its twin
+    # under FX 0x2400, which the bench expects when the beat was taken
+    # before the reset fell.
+    twins = []
+    for k in range(FIRST_BEAT_TRIALS):
+        band = Band(13 + k)
+        scenes.scatter(band, rng, 6)
+        twins.append(len(bands))
+        bands += [band, replace(band, config=CFG_WRITTEN_FX, beats=list(band.beats))]
+    return bands, {"twins": twins}
 
 
 def run_stalls(rng):
@@ -458,7 +518,11 @@ def run_stalls(rng):
         scenes.fill_band(band, rng, target=18, sigma_u=(3.0, 12.0), sigma_v=(3.0, 10.0),
                          opacity=(30, 250), depth=(1.0, 6.0))
         bands.append(band)
-    return bands, {}
+
+    # Sent first, each beat three cycles after the previous one was taken
+    paced = Band(4)
+    scenes.scatter(paced, rng, 12)
+    return [paced] + bands, {}
 
 
 def run_mbist(rng):
@@ -504,7 +568,13 @@ def stops_early(model, column: int) -> bool:
 def check_run(name: str, bands: list, result, rules: dict) -> None:
     assert len(result.bands) == len(bands), name
     assert result.pending_beats == 0, name
-    rows = [band.row for band in bands]
+
+    # A twin shares its band's row and beats, and only one of the two is sent
+    twins = rules.get("twins", ())
+    for i in twins:
+        assert bands[i].row == bands[i + 1].row and bands[i].beats == bands[i + 1].beats, name
+        assert result.bands[i].tiles != result.bands[i + 1].tiles, f"{name}: twin {i} draws alike"
+    rows = [band.row for i, band in enumerate(bands) if i - 1 not in twins]
     assert len(set(rows)) == len(rows), f"{name}: band rows repeat"
     for band, model in zip(bands, result.bands):
         assert model.row == band.row and model.keyframe == band.keyframe, name
