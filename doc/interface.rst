@@ -84,8 +84,12 @@ is in reset and a band's first beat is waiting, while a band's first beat
 waits for the projection pipeline to empty (so that the new band's camera
 intrinsics never reach a Gaussian of the previous band), and while both
 splat-table banks are in use. Otherwise the projection unit takes one beat
-every four cycles. A band with more than 512 surviving splats keeps the
-first 512 and sets STATUS.TABLE_OVF.
+every four cycles. Beats are taken in fixed slots, one cycle in four, so a
+beat presented after a gap waits up to three cycles for its slot. Once the
+projection pipeline has emptied the unit's clock stops, and a beat presented
+after that waits two to five cycles, because the clock restarts first. A
+band with more than 512 surviving splats keeps the first 512 and sets
+STATUS.TABLE_OVF.
 
 Pixel stream (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -106,7 +110,10 @@ raster order (pixel column ``16 * column + p % 16``, pixel row
 ``16 * row + p / 16``), and ``px_tuser`` is constant over the tile. The beats
 of two tiles never interleave. The order of the tiles is free: tiles leave
 in the order in which they finish, so a receiver places each tile by its
-``px_tuser``. Every band gives exactly 40 tiles, one for each column.
+``px_tuser``. Tiles of bands with the same row and keyframe bit carry the
+same ``px_tuser`` and may leave in either order, so such a band is sent only
+when STATUS.BUSY is low. Every band gives exactly 40 tiles, one for each
+column.
 
 Tiles reach the pixel stream through four merge stages, one beside each
 partition, from ``u_tile3`` in the east to ``u_tile0`` in the west. Each
@@ -192,8 +199,9 @@ Port            Dir    Width  Function
 Every beat taken on the west side leaves on the east side, in order and
 unchanged, two cycles later when ``fte_ready`` is high. The bus keeps one
 beat per cycle while ``fte_ready`` stays high, and no beat is lost or
-repeated for any pattern of ``fte_ready``. ``ftw_ready`` is a register
-output and ``fte_valid`` and ``fte_data`` are register outputs.
+repeated for any pattern of ``fte_ready``. ``ftw_ready`` and ``fte_valid``
+each come from a register through one gate that holds them low in reset,
+and ``fte_data`` is a register output.
 ``ftw_ready`` and ``fte_valid`` are low during the core reset, and beats
 held in the feed-through when the core reset is asserted are lost. The
 feed-through is never clock-gated.
@@ -243,7 +251,8 @@ Offset   Name       Type  Reset       Fields
                                       started (both wrap)
 =======  =========  ====  ==========  ==========================================
 
-Byte enables apply to every RW register. The reset values give a 512 px
+Byte enables apply to every RW register. Bits outside the listed fields
+read 0 and ignore writes. The reset values give a 512 px
 focal length with the principal point at the frame's centre.
 
 Configuration takes effect from the next band. The projection unit copies
@@ -264,8 +273,20 @@ clear (the order is free, since the dispatcher's clock may first have to
 start), and a read taken at any later edge returns them cleared, unless a
 new event has set them again. A clear takes effect only with byte enable 0
 set. A reset of ``ctl_clk`` alone leaves the flags as they are, and
-``rst_n`` clears them. LIST_OVF is set by a dropped record in any
-partition.
+``rst_n`` clears them. A read taken at one of the first four ``clk`` edges
+that sample ``rst_n`` low may return the flags as they were before the
+reset. CORE_RESET reads 1 from the third edge that samples ``rst_n`` low
+through the fourth edge that samples it high.
+
+TABLE_OVF is set within 50 ``clk`` cycles of the edge that takes the beat
+of a dropped splat. LIST_OVF is set by a dropped record in any partition,
+during the pass that drops the record and before the first pixel of that
+tile leaves.
+
+BUSY is set at the edge after the band's first beat is taken, so a read
+taken at the second ``clk`` edge after that beat returns 1. It stays 1
+until the edge that takes the last pixel of the last band in flight, and a
+read taken at that edge still returns 1.
 
 ROW_RANGE is set by the first beat of a band whose band row
 (``gs_tuser[4:0]``) is 30 or 31, the two rows below the keyframe. A null
@@ -286,7 +307,8 @@ clears it.
 COUNT counts a tile at the edge that takes its last beat on the pixel
 stream, and a keyframe one ``clk`` cycle after the edge that takes the
 first beat of a band with the keyframe bit. A read taken at the edge of
-the count returns the value before it.
+the count returns the value before it. COUNT is kept in the ``clk`` domain,
+so ``rst_n`` clears it and a reset of ``ctl_clk`` alone keeps it.
 
 Revisions
 ~~~~~~~~~
@@ -330,6 +352,11 @@ and ``ftw_ready`` stay low for at most 12 cycles of ``clk``. After
 ``ctl_rst_n`` rises, the AXI4-Lite readies stay low for at most 6 cycles of
 ``ctl_clk``. No port takes a transfer while the logic behind it is in reset.
 
+Each reset acts on the ports from the first edge of its own clock that
+samples it low. From that edge until the reset has ended, every ready and
+valid output of its domain is low and no transfer is taken. A band's first
+beat is not taken at any ``clk`` edge that samples ``ctl_rst_n`` low.
+
 Partition ``tile_renderer``
 ---------------------------
 
@@ -343,7 +370,10 @@ Port                Dir    Width  Function
 ==================  =====  =====  ============================================
 ``clk``             in     1      core clock (``scan_clk`` in shift mode)
 ``rst_n``           in     1      synchronous reset, active low, registered
-                                  at the top
+                                  at the top. ``ready`` and ``px_tvalid``
+                                  can still be high at the first two edges
+                                  that sample it low, and are sampled low
+                                  from the third
 ``part_id``         in     2      instance number, tied at the top
 ``wake``            in     1      wake strobe
 ``rec_valid``       in     1      broadcast beat valid (no back-pressure)
@@ -440,9 +470,10 @@ that hands out column 39.
 
 ``ready`` is a register output. It is high when the partition's gather and
 sort stage is free, that is, when the partition can take a tile in the next
-pass without losing one already taken, an empty one included. It falls in
-the cycle after a header that gives the partition a tile and stays low at
-least until the pass has ended. The dispatcher counts a partition as ready
+pass without losing one already taken, an empty one included. After a
+header that gives the partition a tile, ``ready`` falls at the first
+``clk`` edge after the edge that takes the header, so it is sampled low
+from the second, and it stays low at least until the pass has ended. The dispatcher counts a partition as ready
 only after it has seen ``ready`` low following that partition's last
 assignment, so a header never reaches a partition that is not ready.
 
@@ -461,12 +492,16 @@ down; (r0) up, with the data background all zeros and its inverse all ones,
 then once more with the checkerboard background 0x55 in every byte.
 ``mbist_done`` rises one cycle after every SRAM has been tested (the flags
 are registered at the top) and stays high while
-``mbist_en`` is high, and ``mbist_fail`` is valid while done is high. When
-``mbist_en`` falls both return to low. The controller at the top tests the
+``mbist_en`` is high, and ``mbist_fail`` is valid while done is high. Both
+fall one ``clk`` edge after the first edge that samples ``mbist_en`` low,
+so ``mbist_en`` must stay low for at least two edges between runs. The controller at the top tests the
 four splat-table SRAMs, and each partition's tests its six. ``mbist_en``
 opens every clock gate. A BIST run takes ten operations a word for each
-of the two backgrounds, 5,120 SRAM cycles plus a few cycles of pipeline, and
-all SRAMs of a level are tested in parallel.
+of the two backgrounds, 5,120 SRAM cycles, and all SRAMs of a level are
+tested in parallel. With the core out of reset, ``mbist_done`` is first
+seen high 5,125 ``clk`` cycles after the first edge that samples
+``mbist_en`` high, or 5,124 cycles if the dispatcher's clock gate and all
+four partitions' gates are already open at that edge.
 
 BIST takes every SRAM's port from the functional logic while ``mbist_en``
 is high, and overwrites every word. It is therefore run with no band in

@@ -237,6 +237,20 @@ of a live register inside its setup window. Every other register has a
 synchronous reset. The core reset reaches each partition from a register
 placed next to it.
 
+The retimed reset reaches the registers only at the third edge, so the
+ports get a faster path. Each port group (the AXI4-Lite slave, the
+Gaussian stream, the pixel stream and each side of the feed-through) has a
+port enable of its own, a second two-flop synchronizer of its reset placed
+beside its pins. Its output falls with the reset pin and rises two edges
+after it, ahead of the retimed reset. It gates the group's outgoing readies
+and valids and, with them, the incoming valids and readies, so the block
+and its neighbour always agree on whether a transfer took place. A
+``ctl_clk`` port enable holds a band's first beat in the same way during an
+AXI4-Lite reset. That one gates registers of a domain that stays live, so
+an assertion of ``ctl_rst_n`` inside the setup window of the ``clk`` edge
+that would take a waiting first beat can leave the beat's acceptance
+undecided, as with any asynchronous input.
+
 Reset opens every clock gate, so that it reaches registers behind a stopped
 gate. The minimum assertion of the core reset counts these edges:
 
@@ -338,7 +352,9 @@ Full load is the sustained workload, all four partitions on dense bands, and
 it is the testbench's ``+test=workload`` run. The 40% budget holds only if the
 top's dispatch and merge logic use less power than one rendering partition.
 The three figures are measured on the routed netlists with the testbench's
-activity by the project's own scripts.
+activity by the project's own scripts, with the feed-through carrying no
+traffic. At full traffic the feed-through alone adds about 9.5 mW (run N:
+4.03 mW with no traffic, 13.49 mW at full traffic).
 
 Feed-through
 ------------
@@ -480,9 +496,10 @@ AXI4-Lite                                    1,030 ps of 1,876
 clock uncertainty                            28 ps setup, 8 ps hold
 on-chip variation                            5% early and late, 10% on SRAMs
 SLVT                                         at most 32% of cells
-cells                                        30,000 per partition, 39,000
-                                             at the top's own logic
-                                             (corrected at RTL freeze)
+cells                                        25,000 per partition and
+                                             18,000 of the top's own logic,
+                                             about 118,000 in all; missed
+                                             (RTL freeze)
 scan chains                                  at most 400 flops
 ===========================================  =============================
 
@@ -498,10 +515,13 @@ At freeze the partition synthesizes to 29,867 cells with two lanes
 own logic comes to 38,862 cells, about 25,000 of them in the projection
 unit, since 26 full-precision products a Gaussian at an initiation
 interval of four need at least seven 16-bit multipliers, which it already
-shares over the four cycles. The planned sizes are corrected to 30,000 per
-partition and 39,000 for the top's own logic. The top's ceiling is twice
-its corrected size, 78,000 cells, and the partition's stays at 50,000,
-twice the first estimate. No function was cut to reach a size. The outlines at freeze follow from the measured area and are goals of
+shares over the four cycles. The block therefore misses the requirements'
+sizes of 25,000 cells per partition, 18,000 for the top's own logic and
+about 118,000 in all. Release 1.0 (run N) has 4 x 29,867 + 39,268 =
+158,736 cells after synthesis, 35% over. The plan's own sizes were
+corrected to 30,000 per partition and 39,000 for the top's own logic. The
+top's ceiling in the sign-off limits is twice that corrected size, 78,000
+cells, and the partition's stays at 50,000, twice the first estimate. No function was cut to reach a size. The outlines at freeze follow from the measured area and are goals of
 the sign-off: 18,170 um2 for the partition and 132,140 um2 for the top.
 
 Revisions
