@@ -240,8 +240,8 @@ placed next to it.
 The retimed reset reaches the registers only at the third edge, so the
 ports get a faster path. Each port group (the AXI4-Lite slave, the
 Gaussian stream, the pixel stream and each side of the feed-through) has a
-port enable of its own, a second two-flop synchronizer of its reset placed
-beside its pins. Its output falls with the reset pin and rises two edges
+port enable of its own, a second two-flop synchronizer of its reset. Its
+output falls with the reset pin and rises two edges
 after it, ahead of the retimed reset. It gates the group's outgoing readies
 and valids and, with them, the incoming valids and readies, so the block
 and its neighbour always agree on whether a transfer took place. A

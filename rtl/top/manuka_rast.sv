@@ -159,11 +159,11 @@ module manuka_rast (
     .tile_reset_n     (tile_reset_n)
   );
 
-  // Handshake enables, one for each port group, each placed beside its
-  // pins. A reset empties the logic behind a port only at its third edge,
-  // so from its first edge until then these hold the port's readies and
-  // valids low, and its incoming valids and readies with them, so that the
-  // block and its neighbour agree that nothing was taken.
+  // Handshake enables, one for each port group. A reset empties the logic
+  // behind a port only at its third edge, so from its first edge until then
+  // these hold the port's readies and valids low, and its incoming valids
+  // and readies with them, so that the block and its neighbour agree that
+  // nothing was taken.
   port_enable u_axil_enable (
     .clk       (ctl_clock),
     .rst_in_n  (ctl_rst_n),
