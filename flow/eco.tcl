@@ -93,8 +93,14 @@ proc swap_candidates {delay margin guard} {
   return $candidates
 }
 
+# A cell moves one way only. Run R's routed top swung four cells of the
+# fte_ready input path between SLVT for setup and RVT for hold margin in
+# every round, and the rounds ran out with them at RVT, 47 ps short.
 proc swap_to {name flavour} {
-  global block swapped
+  global block swapped swap_flavour
+  if {[info exists swap_flavour($name)] && $swap_flavour($name) ne $flavour} {
+    return 0
+  }
   set cell [$block findInst $name]
   if {$cell eq "NULL"} {
     set cell [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -106,6 +112,7 @@ proc swap_to {name flavour} {
   puts "eco: $name [[$cell getMaster] getName] to [$master getName]"
   puts $::swap_file [list [$cell getName] [$master getName]]
   $cell swapMaster $master
+  set swap_flavour($name) $flavour
   incr swapped
   return 1
 }
