@@ -173,6 +173,22 @@ foreach name [limit_drivers] {
     incr limit_swaps [swap_to $name SL]
   }
 }
+# Fixed swaps, each to another flavour of the cell that it names
+foreach {name target} $eco_fixed_swaps {
+  set cell [$block findInst $name]
+  set master [$db findMaster $target]
+  if {$cell eq "NULL" || $master eq "NULL" ||
+      [regsub {_ASAP7_75t_\w+$} [[$cell getMaster] getName] ""] ne [regsub {_ASAP7_75t_\w+$} $target ""]} {
+    error "eco: no cell $name of the kind of $target"
+  }
+  if {[$cell getMaster] ne $master} {
+    puts "eco: $name [[$cell getMaster] getName] to $target, fixed"
+    puts $swap_file [list [$cell getName] $target]
+    $cell swapMaster $master
+    incr swapped
+  }
+}
+
 # A full timing update, since the incremental one read -901 ps after
 # these swaps where a full path search found no violation
 sta::find_timing_cmd 1
