@@ -173,7 +173,17 @@ foreach name [limit_drivers] {
     incr limit_swaps [swap_to $name SL]
   }
 }
-# Fixed swaps, each to another flavour of the cell that it names
+# Fixed swaps, read off sign-off's timing of run R's top after the rounds.
+# fte_ready's paths into the east skid registers were 2.4 ps short of hold
+# at FF in shift mode, which this session's single-mode timing does not
+# see. Sign-off's netlist and parasitics with this pair gave +4.0 ps there,
+# +5.9 ps in func and 27 ps of setup through the cells at SS. Each goes to
+# another flavour of the cell that it names, and a missing cell stops the
+# stage.
+set eco_fixed_swaps {
+  hold21205 BUFx2_ASAP7_75t_R
+  _54564_ OR3x4_ASAP7_75t_L
+}
 foreach {name target} $eco_fixed_swaps {
   set cell [$block findInst $name]
   set master [$db findMaster $target]

@@ -187,12 +187,3 @@ set eco_hold_margin 10
 # Swaps keep this much of the other check's slack through the cell
 set eco_hold_guard 10
 set eco_setup_guard 30
-# Swaps read off sign-off's timing of run R's top, made after the rounds:
-# fte_ready's paths into the east skid registers were 2.4 ps short of hold
-# at FF in shift mode, which the flow's single-mode timing does not see.
-# Sign-off's netlist and parasitics with these two gave +4.0 ps there,
-# +5.9 ps in func and 27 ps of setup through the cells at SS.
-set eco_fixed_swaps {
-  hold21205 BUFx2_ASAP7_75t_R
-  _54564_ OR3x4_ASAP7_75t_L
-}
