@@ -26,13 +26,14 @@ $(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/6_final.odb flow/views.tcl
 
 # Timing models by mode and corner, each on the partition's model of its
 # corner. The shift mode's models read their cell views in flow/views.tcl,
-# with the clock gates opened.
+# with the clock gates opened, and flow/views_top.tcl sets the clocks'
+# insertion delay with the partitions' own trees.
 model_corners = $(if $(filter func,$(1)),$(2))
 define top_model
 $(TOP_VIEWS)/$(TOP)_$(1)_$(2).lib: $(BUILD)/$(TOP)/6_final.odb $(PARTITION_VIEWS)/$(PARTITION)_$(2).lib \
-		flow/views.tcl checks/cell_views.tcl constraints/$(TOP)_view.sdc constraints/$(TOP).sdc
+		flow/views.tcl flow/views_top.tcl checks/cell_views.tcl constraints/$(TOP)_view.sdc constraints/$(TOP).sdc
 	$$(call run_stage,$(TOP),SIGNOFF_MODE=$(1) FLOW_VIEW=lib FLOW_VIEW_DB=$$< FLOW_VIEW_CORNER=$(2) \
-		FLOW_CORNERS="$(call model_corners,$(1),$(2))" FLOW_VIEW_MODEL=$(TOP)_$(1)_$(2) $$(OPENROAD) flow/views.tcl,views_$(1)_$(2))
+		FLOW_CORNERS="$(call model_corners,$(1),$(2))" FLOW_VIEW_MODEL=$(TOP)_$(1)_$(2) $$(OPENROAD) flow/views_top.tcl,views_$(1)_$(2))
 endef
 $(foreach mode,$(VIEW_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_model,$(mode),$(corner)))))
 
