@@ -11,23 +11,20 @@ specification. This document gives what the chip needs to place, clock,
 supply, time and test the block.
 
 The block's function is revision 0x02 (ID 0x4D520002, with STATUS.ROW_RANGE).
-Two releases have been handed off. Release 1.0 is revision 0x01, and
-release 1.1 is revision 0x02, made as an ECO of release 1.0's top, which
-changes nothing at the ports but the two registers. Release 1.1's pins, pin
-order, outline, power grid, clock tree and the place of every release 1.0
-cell are release 1.0's, apart from the three new registers on the tree's
-leaf nets and 24 gates of the old logic that were removed, and its
-partition is release 1.0's. The new cells are 75 gates, 11 buffers and the
-three registers of the change and 25 spare groups in free sites. Its views
-are written from the ECO's database, and its sign-off figures are in the
-release 1.1 run record. The next full build (release 1.2) starts from the
-revision 0x02 sources and will bring new figures for everything below.
+Release 1.0 is revision 0x01, and release 1.1 is revision 0x02 made as an
+ECO of release 1.0's top. Release 1.2 is revision 0x02 by the full flow
+(run R), with every ready and valid output low from the first edge that
+samples its reset low, one Gaussian in each four-cycle slot and means of
+exactly -8192 kept (the interface document gives the behaviour). Its
+pins, pin order, outline, power grid and partition are those of release
+1.0, and its cells and clock tree are its own. Release 1.2 passed sign-off
+at both levels, but flat timing across the hierarchy misses setup by
+13.2 ps (Open items).
 
-The figures below come from run N, the clean build of both levels that is
-release 1.0 and passed sign-off at both levels, and they stand in one
-table at the end of this document with the run that made each. Run A, the
-first routed run with the old clock distribution, is quoted where it
-helps to compare.
+The figures below come from run R and stand in one table at the end of
+this document with the part of the run that made each. Run N (release 1.0)
+and run A, the first routed run with the old clock distribution, are
+quoted where they help to compare.
 
 Pins
 ----
@@ -131,15 +128,18 @@ and ``ftw_ready`` reaches the neighbour with at least 375 ps left before
 the next edge. On the east side ``fte_data`` and ``fte_valid`` leave with
 375 ps left, and ``fte_ready`` may arrive up to 375 ps after the edge. The
 minimum delays are 0 on both sides, and the neighbours need no hold margin
-of their own. ``ftw_ready`` and ``fte_valid`` are register outputs, and
-``ftw_ready`` is low during the core reset.
+of their own. ``ftw_ready`` and ``fte_valid`` each come from a register
+through one gate that holds them low from the first edge of the core
+reset.
 
 In run A every bit's three registers stood at the east end of the block,
 so the west inputs crossed the die before their first register and missed
 the west budget (table of figures). The new implementation places the west
-stage at the west pins and the east stage at the east pins, and in run N
+stage at the west pins and the east stage at the east pins, and in run R
 every share of the cycle meets its budget at every corner; the least
-margin is the block's share to ``ftw_ready`` at SS, 505.5 of 563 ps. ``make check-views`` reads these shares from the top's
+margin is the block's share to ``fte_data`` and ``fte_valid`` at SS, 467.5
+of 563 ps (run N: 226.7 ps), since the port enable that gates
+``fte_valid`` was placed at the west side of the die. ``make check-views`` reads these shares from the top's
 functional models (``checks/feed_shares.py``), with the mean port-register
 arrival from sign-off, and fails where one misses; a model with one
 ``ftw_data`` setup arc raised to 150 ps failed it (319.6 ps against 375).
@@ -178,7 +178,7 @@ workload with all four partitions on dense bands, which sign-off also uses
 for power and IR drop. The standard-cell figures are those of the
 project's power check. The SRAMs have typical-only views and estimated
 power, so every figure that includes them is an estimate. The figures of
-run N are in the table of figures.
+run R are in the table of figures.
 
 The feed-through's registers are never gated, so their clock power counts
 in every workload. Its power at full traffic is given on its own, for the
@@ -277,26 +277,29 @@ kit's views as they stand, the static timer passes no clock through such a
 gate, and the chains behind the top's unit gates had no arcs.
 
 ``make check-views`` times the routed netlist with its parasitics at each
-corner under the models' own conditions, and compares 80 arcs of each
+corner under the models' own conditions, and compares 84 arcs of each
 corner with the models: the setup and hold constraints of nine inputs of
 every interface, the clock-to-output delay of nine outputs at 11.52 and
 23.04 fF, and the earliest and latest insertion delay of ``clk`` and
 ``ctl_clk``. It fails on a difference over 1% or 2 ps. On run A every arc
 at SS, TT and FF agreed within 0.4 ps, and a model with one setup arc
-moved by 10 ps failed; on run N every arc agreed within 0.1 ps. Under
+moved by 10 ps failed; on run N every arc agreed within 0.1 ps, and on
+run R within 2 ps once the models' clock tree paths were set from the
+netlist. Under
 about 8 fF the timer's delay on the output port nets changed with the
 order in which loads were set, by up to 21 ps, so the check reads the models at the block's own port load and above. The
 netlist's insertion delays count the partitions' own trees from their
-models, which the top's clock arcs leave out. In run A the earliest and the
-latest register are both at the top, so the two agree, and the check fails
-where a partition's registers would come first or last.
+models, which write_timing_model leaves out of the top's clock arcs. In
+run R the latest sinks of ``clk`` are inside the partitions, so the flow
+sets each clock's clock tree paths in the models from the netlist's
+arrivals with the partitions' own trees.
 
 Figures
 -------
 
-Every figure below is from run N, release 1.0, with the run's part named
-in the last column; run A's or run L's figure follows in brackets where it
-helps to compare.
+Every figure below is from run R, release 1.2, with the run's part named
+in the last column; run N's figure (release 1.0) follows in brackets where
+it helps to compare.
 
 .. list-table::
    :header-rows: 1
@@ -308,124 +311,131 @@ helps to compare.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 415 to 502
-     - 314 to 383
-     - 256 to 321
-     - run N timing models (run L: 417 to 529 at SS)
+     - 425 to 514
+     - 325 to 390
+     - 264 to 320
+     - run R timing models (run N: 415 to 502 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 455 to 478
-     - 340 to 358
-     - 272 to 288
-     - run N timing models (run L: 454 to 480 at SS)
-   * - ``scan_clk`` insertion delay in shift, earliest to latest (ps)
-     - 434 to 522
-     - 328 to 398
-     - 266 to 332
-     - run N shift models, top registers only (run L: 436 to 550 at SS)
+     - 454 to 475
+     - 339 to 355
+     - 271 to 286
+     - run R timing models (run N: 455 to 478 at SS)
    * - mean arrival of the ``clk`` port registers (ps)
-     - 465.1
-     - 348.9
-     - 282.1
-     - run N sign-off (run L: 468.4, 351.7, 284.4)
+     - 467.0
+     - 350.6
+     - 283.5
+     - run R sign-off (run N: 465.1, 348.9, 282.1)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 470.7
-     - 351.4
-     - 281.5
-     - run N sign-off (run L: 471.5, 352.3, 282.4)
-   * - port skew of ``clk`` in func, limit 46.9 ps (ps)
-     - 36.5
-     - 31.3
-     - 35.9
-     - run N sign-off, passes (run L: 47.0 at SS on the tile counter's delayed registers, since removed)
+     - 468.0
+     - 349.5
+     - 279.7
+     - run R sign-off (run N: 470.7, 351.4, 281.5)
+   * - mean arrival of the ``scan_clk`` port registers in shift (ps)
+     - 487.2
+     - 364.8
+     - 294.5
+     - run R sign-off
+   * - port skew, limit 46.9 ps (ps)
+     - 31.1, the worst mode and corner
+     - --
+     - --
+     - run R sign-off, passes (run N: 36.5 of ``clk`` in func at SS)
    * - worst setup slack in func (ps)
-     - +13.9
-     - +95.5
-     - +141.6
-     - run N sign-off, passes (run L: +8.8 at SS)
+     - +6.7
+     - +108.8
+     - +151.5
+     - run R sign-off, passes (run N: +13.9 at SS)
    * - worst hold slack in func / in shift (ps)
-     - +24.9 / +24.9
-     - +19.3 / +18.0
-     - +7.8 / +7.1
-     - run N sign-off, passes (run L: +6.8 / +6.7 at FF)
+     - +26.3 / +26.3
+     - +18.6 / +18.6
+     - +5.9 / +4.0
+     - run R sign-off, passes (run N: +7.8 / +7.1 at FF)
+   * - flat setup / hold slack across the hierarchy, func (ps)
+     - -13.2 / +26.3
+     - --
+     - +132.4 / +4.8
+     - run R flat timing check, setup fails (run N: +12.3 at SS)
    * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
-     - 715.3
-     - 797.7
-     - 841.3
-     - run N timing models, without derates, passes (run A: 328.0 at SS, a miss)
+     - 712.9
+     - 793.9
+     - 834.8
+     - run R timing models, without derates, passes (run N: 715.3 at SS)
    * - block's share of the cycle to ``ftw_ready``, 563 allowed (ps)
-     - 505.5
-     - 427.5
-     - 381.3
-     - run N timing models at 11.5 fF, without derates, passes (run A: 477.1 at SS)
+     - 447.3
+     - 341.6
+     - 281.9
+     - run R timing models at 11.5 fF, without derates, passes (run N: 505.5 at SS)
    * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
-     - 226.7
-     - 160.3
-     - 129.9
-     - run N timing models at 11.5 fF, without derates, passes (run A: 237.0 at SS)
+     - 467.5
+     - 347.1
+     - 280.5
+     - run R timing models at 11.5 fF, without derates, passes (run N: 226.7 at SS)
    * - east neighbour's share of the cycle to ``fte_ready``, budget 375 (ps)
-     - 511.8
-     - 626.5
-     - 686.0
-     - run N timing models, without derates, passes (run A: 427.5 at SS)
+     - 490.4
+     - 601.9
+     - 657.1
+     - run R timing models, without derates, passes (run N: 511.8 at SS)
    * - power at full load, all cells and SRAMs (mW)
      - --
-     - 186.84
+     - 186.72
      - --
-     - run N sign-off, estimate (SRAM power)
+     - run R sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
-     - 70.30 / 22.31 / 5.83
+     - 70.18 / 22.23 / 5.86
      - --
-     - run N power check
+     - run R power check
    * - one partition and idle against full load, limits 40% and 15%
      - --
-     - 31.7% / 8.3%
+     - 31.7% / 8.4%
      - --
-     - run N power check, passes
+     - run R power check, passes
    * - SRAM power at full load / one partition / idle (mW)
      - --
      - 84.0 / 32.3 / 3.6
      - --
-     - run N power check, estimate
+     - run R power check, estimate
    * - feed-through, no traffic / full traffic (mW)
      - --
-     - 4.03 / 13.49
+     - 4.06 / 13.64
      - --
-     - run N power check
+     - run R power check
    * - static IR drop, limit 2.1% (top share)
      - --
      - 1.30%
      - --
-     - run N sign-off, estimate (SRAM power)
+     - run R sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%
      - --
-     - run N partition sign-off, estimate
+     - run R partition sign-off, estimate
    * - scan chains and flops per chain
      - 84 chains, 256 to 361
      - --
      - --
-     - run N scan-shift check of the final netlists
-   * - cycles from ``mbist_en`` to ``mbist_done``
+     - run R scan-shift check of the final netlists
+   * - cycles from ``mbist_en`` to ``mbist_done``, the first edge counted
      - 5,126
      - --
      - --
-     - run N MBIST check of the final netlists
+     - run R MBIST check of the final netlists
 
 The neighbours' shares count from the mean port-register arrival and leave
-out the 5% derates and the 28 ps uncertainty, which sign-off applies, so
-run A's 328 ps on the west side was a miss of the 375 ps budget before
-them. Run N's shares all meet their budgets, by 57.5 ps at the least. The
-power figures are at the typical corner.
+out the 5% derates and the 28 ps uncertainty, which sign-off applies. Run
+R's shares all meet their budgets, by 95.5 ps at the least. The power
+figures are at the typical corner.
 
 Open items
 ----------
 
-- Margins: both levels passed sign-off and the release bars on run N,
-  but setup slack at the top is +13.9 ps at SS and hold +7.1 ps in shift at FF;
-  flat timing across the hierarchy leaves +12.3 ps of setup and +2.4 ps of
-  hold (shift, FF), the thinnest margin of the block.
+- Margins: both levels passed sign-off on run R, but setup slack at the
+  top is +6.7 ps at SS and hold +4.0 ps in shift at FF, and flat timing
+  across the hierarchy misses setup by 13.2 ps at SS on the paths from
+  ``fte_ready`` into the feed-through's east stage. The flat session takes
+  the port budgets against the mean clock arrival of every register, the
+  partitions' included, and sign-off against the top's own. The release
+  bars were not run on run R.
 - The timing models are not checked against the netlist below 8 fF on the
   outputs, where the timer's result was not stable, and the shift models
   have no check of their own.

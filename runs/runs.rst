@@ -363,6 +363,61 @@ routing, so they are not measured yet.
      - 39,768 synthesized
      - 7,156 own cells
      - 65.6%
+   * - :doc:`release_1_2`, run Q (the layout judged ahead)
+     - manuka_rast
+     - GDS; sign-off's clocks, slack, crossings, electrical and IR pass, own checks pass
+     - +15.9
+     - 0
+     - +5.4
+     - 0
+     - --
+     - 39,171 synthesized
+     - --
+     - 65.6%
+   * - :doc:`release_1_2`, run R, first ECO pass
+     - manuka_rast
+     - GDS, sign-off FAIL (slack)
+     - -39.8
+     - --
+     - +0.8 (func, FF)
+     - 0
+     - --
+     - 39,171 synthesized
+     - --
+     - 65.6%
+   * - :doc:`release_1_2`, run R, ECO swaps one way only
+     - manuka_rast
+     - GDS, sign-off FAIL (slack, hold in shift)
+     - +6.7
+     - 0
+     - -2.4
+     - 0
+     - --
+     - 39,171 synthesized
+     - --
+     - 65.6%
+   * - :doc:`release_1_2`, run R (release 1.2 build)
+     - tile_renderer
+     - GDS, SIGNOFF PASS with ``--record``
+     - +25.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,641.6
+     - 54.8%
+   * - :doc:`release_1_2`, run R (release 1.2 build)
+     - manuka_rast
+     - GDS, SIGNOFF PASS with ``--record``; flat timing fails (-13.2 ps)
+     - +6.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 39,171 synthesized
+     - 7,117 own cells
+     - 65.6%
 
 The analyses of release 1.0's and release 1.1's databases for the
 planning of release 1.2, which built nothing, are in
