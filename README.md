@@ -25,7 +25,10 @@ paths from `fte_ready` into the feed-through's east stage (listed in
 `signoff/pending`). The release bars (`make release`) were not run. The
 figures below come from run R, whose build inputs are those of commit
 06c5018; later commits change only documents, run records and the pending
-list.
+list. CI (`.ci/run`) on a clean clone of da72b79 with an empty HOME passed
+its nine groups (model, cases, unit benches, sign-off's lock, design and
+bench groups at both levels, coverage, mutants, the early checks and the
+partition through global placement) in 5 min 49 s on 15 cores.
 
 ## Targets and results
 
