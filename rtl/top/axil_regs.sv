@@ -1,6 +1,10 @@
 // AXI4-Lite slave and configuration registers, ctl_clk domain.
 // The slave holds one write address, one write beat and one read at a time,
-// and performs the write in the cycle after both have arrived. STATUS flags
+// and performs the write in the cycle after both have arrived, at an edge at
+// which the port enable is high. A write still held when ctl_rst_n falls is
+// thus lost rather than performed in the edges before the retimed reset
+// clears it, since a clear that it would make crosses into the clk domain,
+// which this reset leaves alone. STATUS flags
 // live in the clk domain: a write of 1 flips a clear toggle that the clk side
 // compares with its own copy, because a pulse of ctl_clk would be seen twice.
 module axil_regs #(
@@ -8,6 +12,8 @@ module axil_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // Low from the first edge that samples ctl_rst_n low (port_enable)
+  input  logic        port_enable,
 
   input  logic        axil_awvalid,
   output logic        axil_awready,
@@ -109,7 +115,7 @@ module axil_regs #(
   assign aw_take = axil_awvalid && axil_awready;
   assign w_take = axil_wvalid && axil_wready;
   assign ar_take = axil_arvalid && axil_arready;
-  assign write_fire = aw_held_q && w_held_q;
+  assign write_fire = aw_held_q && w_held_q && port_enable;
 
   // Write address and data, in either order
   always_ff @(posedge clk) begin

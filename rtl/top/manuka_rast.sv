@@ -163,7 +163,11 @@ module manuka_rast (
   // behind a port only at its third edge, so from its first edge until then
   // these hold the port's readies and valids low, and its incoming valids
   // and readies with them, so that the block and its neighbour agree that
-  // nothing was taken.
+  // nothing was taken. The AXI4-Lite enable also stops a write held in the
+  // slave. The feed-through's incoming valid and ready are not gated: a
+  // beat that it takes in or gives up inside itself in those edges is
+  // cleared at the third edge, and its gated outputs keep such a beat from
+  // either port, so the neighbours see no transfer.
   port_enable u_axil_enable (
     .clk       (ctl_clock),
     .rst_in_n  (ctl_rst_n),
@@ -220,6 +224,7 @@ module manuka_rast (
   ) u_regs (
     .clk               (ctl_clock),
     .rst_n             (ctl_reset_n),
+    .port_enable       (axil_enable),
     .axil_awvalid      (axil_awvalid && axil_enable),
     .axil_awready      (regs_awready),
     .axil_awaddr       (axil_awaddr),
@@ -367,11 +372,11 @@ module manuka_rast (
   feedthrough u_feed (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
-    .ftw_valid (ftw_valid && ftw_enable),
+    .ftw_valid (ftw_valid),
     .ftw_ready (feed_ftw_ready),
     .ftw_data  (ftw_data),
     .fte_valid (feed_fte_valid),
-    .fte_ready (fte_ready && fte_enable),
+    .fte_ready (fte_ready),
     .fte_data  (fte_data)
   );
 

@@ -10,8 +10,8 @@ module port_enable (
 
   // The enable falls with the pin and rises two edges after it, ahead of
   // the retimed reset, so the port registers are still cleared by then.
-  // It is used only to gate handshakes, which are held low by their own
-  // registers until the retimed reset ends.
+  // It gates only handshakes and the AXI4-Lite slave's write, which their
+  // own registers hold off until the retimed reset ends.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       sync_q <= 2'b00;

@@ -4,6 +4,8 @@ module axil_regs_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  // The port enable stays high here: the block's reset tests drive it
+  logic        port_enable = 1'b1;
   logic        axil_awvalid = 1'b0;
   logic        axil_awready;
   logic [7:0]  axil_awaddr = '0;
