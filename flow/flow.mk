@@ -66,10 +66,19 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 	$(call run_stage,$*,$(OPENROAD) flow/route.tcl,5_route)
 
 # Timing ECO of the top on its routed database, which its final stage
-# reads (eco_stage)
-$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/report.tcl \
-		flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
+# reads (eco_stage): the rounds, then two rounds for hold in shift mode,
+# whose paths the rounds don't time, and a last list that reports it
+eco_shift_step = $(call run_stage,$(TOP),$(if $(filter list,$(1)),SIGNOFF_MODE=shift FLOW_CORNERS=,FLOW_CORNERS="ss ff") \
+	ECO_SHIFT_STEP=$(1) ECO_SHIFT_CELLS=$(BUILD)/$(TOP)/5_eco_shift_cells$(if $(filter after,$(2)),_after,$(2)).txt \
+	$(OPENROAD) flow/eco_shift.tcl,5_eco_shift_$(1)$(2))
+$(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/eco_shift.tcl \
+		flow/eco_apply.tcl flow/report.tcl checks/cell_views.tcl flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
 	$(call run_stage,$(TOP),FLOW_CORNERS="ss ff" $(OPENROAD) flow/eco.tcl,5_eco)
+	$(call eco_shift_step,list,1)
+	$(call eco_shift_step,swap,1)
+	$(call eco_shift_step,list,2)
+	$(call eco_shift_step,swap,2)
+	$(call eco_shift_step,list,after)
 	$(call run_stage,$(TOP),$(OPENROAD) flow/eco_apply.tcl,5_eco_apply)
 $(BUILD)/$(TOP)/6_final.odb: $(BUILD)/$(TOP)/5_eco.odb
 .PHONY: eco-$(TOP)
