@@ -175,7 +175,8 @@ same cycle the read returns the old value. All ready and valid outputs are
 low during ``ctl_rst_n``.
 
 A write takes effect at the ``ctl_clk`` edge after both of its beats have
-been taken, and ``axil_bvalid`` rises at that edge. ``axil_awready`` and
+been taken, and ``axil_bvalid`` rises at that edge. If that edge samples
+``ctl_rst_n`` low, the write is lost and no response comes. ``axil_awready`` and
 ``axil_wready`` each stay low from the handshake of their own beat until
 the write's response has been taken, and ``axil_arready`` stays low from a
 read's handshake until its data has been taken. A read whose address is
@@ -202,9 +203,10 @@ beat per cycle while ``fte_ready`` stays high, and no beat is lost or
 repeated for any pattern of ``fte_ready``. ``ftw_ready`` and ``fte_valid``
 each come from a register through one gate that holds them low in reset,
 and ``fte_data`` is a register output.
-``ftw_ready`` and ``fte_valid`` are low during the core reset, and beats
-held in the feed-through when the core reset is asserted are lost. The
-feed-through is never clock-gated.
+``ftw_ready`` and ``fte_valid`` are low from the first ``clk`` edge that
+samples ``rst_n`` low until the core reset has ended, so no transfer takes
+place on either side during it. Beats held in the feed-through when the
+core reset is asserted are lost. The feed-through is never clock-gated.
 
 Test
 ~~~~

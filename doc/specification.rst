@@ -244,10 +244,25 @@ port enable of its own, a second two-flop synchronizer of its reset. Its
 output falls with the reset pin and rises two edges
 after it, ahead of the retimed reset. It gates the group's outgoing readies
 and valids and, with them, the incoming valids and readies, so the block
-and its neighbour always agree on whether a transfer took place. A
-``ctl_clk`` port enable holds a band's first beat in the same way during an
-AXI4-Lite reset. That one gates registers of a domain that stays live, so
-an assertion of ``ctl_rst_n`` inside the setup window of the ``clk`` edge
+and its neighbour always agree on whether a transfer took place. The
+AXI4-Lite enable also gates the slave's write, so a write whose address and
+data are held when ``ctl_rst_n`` falls is lost. Performed in the edges
+before the retimed reset, it could flip a STATUS clear toggle, which
+crosses into the ``clk`` domain that this reset leaves alone.
+
+The feed-through is the exception. Its outgoing ``ftw_ready`` and
+``fte_valid`` are gated, but its incoming ``ftw_valid`` and ``fte_ready``
+reach it directly, because ``fte_ready`` arrives late in the cycle and
+drives the east stage's enables. A beat that the feed-through takes in or
+gives up inside itself in the first two edges of the core reset is cleared
+at the third edge, and its gated outputs keep that beat from either port.
+The west neighbour still holds the beat that it offered, and the east
+neighbour never saw one, so no beat is lost or repeated beyond those that
+the interface lets a core reset drop.
+
+A ``ctl_clk`` port enable holds a band's first beat during an AXI4-Lite
+reset. That one gates registers of a domain that stays live, so an
+assertion of ``ctl_rst_n`` inside the setup window of the ``clk`` edge
 that would take a waiting first beat can leave the beat's acceptance
 undecided, as with any asynchronous input.
 
