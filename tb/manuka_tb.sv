@@ -2254,6 +2254,76 @@ module manuka_tb;
     check_registers();
   endtask
 
+  // A band that has left is sent once more with the same configuration,
+  // so it renders the same tiles
+  task automatic send_again(input int band);
+    if (band_state[band] != DONE) begin
+      error($sformatf("bench: band %0d has not left and cannot be sent again", band));
+    end
+    band_state[band] = UNSENT;
+    band_tiles[band] = 0;
+    band_seen[band] = '0;
+    band_accepted[band] = 1'b0;
+    band_taken[band] = 0;
+    require_config(band);
+    send_band(band);
+  endtask
+
+  // A ROW_RANGE clear cut by an AXI4-Lite reset
+  // 'Manuka-RAST interface', sections 'AXI4-Lite (ctl_clk)', 'Registers
+  // (AXI4-Lite)' and 'Resets': a write whose edge samples ctl_rst_n low is
+  // lost with no response, and a reset of ctl_clk alone leaves the STATUS
+  // flags as they are. The clear's address and data are taken at one
+  // ctl_clk edge, and the reset falls tenths of a clk period later, before
+  // the next ctl_clk edge at which the write would take effect. From 1 to 9
+  // tenths it falls with ctl_clk high, from 11 to 19 with ctl_clk low.
+  task automatic clear_cut_by_ctl_reset(input int tenths);
+    bit done;
+    bit taken;
+    logic level;
+    logic [31:0] data;
+    string half;
+    string cut;
+    half = "high";
+    if (tenths > 10) begin
+      half = "low";
+    end
+    cut = {"a STATUS clear cut by the AXI4-Lite reset with ctl_clk ", half};
+    sync_ctl();
+    fork
+      axil_write(ADDR_STATUS, ROW_RANGE, 4'h1, 0, done);
+      begin
+        @(posedge ctl_clk);
+        taken = axil_awvalid && axil_awready && axil_wvalid && axil_wready;
+        #(period_ns * tenths / 10.0);
+        level = ctl_clk;
+        apply_reset(1'b0, 1'b1, CTL_RESET_CYCLES);
+      end
+    join
+    $display("NOTE ctl_rst_n fell %0d tenths of a clk period after the edge that took the clear",
+             tenths);
+    if (!taken || level != (tenths < 10)) begin
+      error($sformatf("bench: clear taken %0b, reset fell with ctl_clk %0b, planned 1 and %0b",
+                      taken, level, tenths < 10));
+    end
+    if (done) begin
+      error($sformatf("write response for %s", cut));
+    end
+
+    repeat (CTL_READY_CYCLES + 2) begin
+      @(posedge ctl_clk);
+      if (axil_bvalid) begin
+        error($sformatf("write response after the reset for %s", cut));
+      end
+    end
+    @(negedge clk);
+    read_register(ADDR_STATUS, data);
+    if (data != 32'(status_word())) begin
+      error($sformatf("STATUS reads %h after %s, expected %h", data, cut, 32'(status_word())));
+    end
+    check_registers();
+  endtask
+
   task automatic check_feed_after_reset();
     wait_core_reset(1'b1);
     wait_core_reset(1'b0);
@@ -2497,6 +2567,17 @@ module manuka_tb;
       if (j >= phases) begin
         wait_band(band + 2 + j - phases);
       end
+    end
+
+    // ROW_RANGE clears cut by an AXI4-Lite reset in each half of the
+    // ctl_clk cycle in which they would take effect, each after row 30
+    $display("NOTE cycle %0d: ROW_RANGE clears cut by AXI4-Lite resets", cycle);
+    for (int k = 0; k < 2; k++) begin
+      prepare_config(21);
+      send_again(21);
+      wait_band(21);
+      expect_register(ADDR_STATUS, ROW_RANGE, ROW_RANGE);
+      clear_cut_by_ctl_reset(10 * k + int'($urandom_range(9, 1)));
     end
     check_end();
   endtask

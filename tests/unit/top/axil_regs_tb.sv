@@ -4,7 +4,7 @@ module axil_regs_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
-  // The port enable stays high here: the block's reset tests drive it
+  // Low only around the reset that cuts a held write
   logic        port_enable = 1'b1;
   logic        axil_awvalid = 1'b0;
   logic        axil_awready;
@@ -201,6 +201,36 @@ module axil_regs_tb;
     rst_n <= 1'b1;
   endtask
 
+  // A write whose address and data are both held when the port enable
+  // falls, as at the top when ctl_rst_n falls after the edge that takes
+  // them. The retimed reset reaches the slave at the third edge, and until
+  // then the write must not be performed.
+  task automatic write_cut_by_reset(input logic [7:0] address, input logic [31:0] data,
+                                    input logic [3:0] strobes);
+    fork
+      send_address(address);
+      send_data(data, strobes);
+    join
+    port_enable <= 1'b0;
+    repeat (2) begin
+      @(negedge clk);
+      if (clear_toggle != toggles || cfg_bg != model[7][23:0] || axil_bvalid) begin
+        $fatal(1, "write to 0x%02h performed with port_enable low (toggles %b, BG %06h, BVALID %b)",
+               address, clear_toggle, cfg_bg, axil_bvalid);
+      end
+    end
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    for (int i = 0; i < 11; i++) model[i] = RESET_VALUES[i];
+    toggles = 3'b000;
+    check_outputs();
+    port_enable <= 1'b1;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    @(negedge clk);
+    if (axil_bvalid) $fatal(1, "response of a write cut by reset");
+  endtask
+
   logic [31:0] data;
   logic [7:0]  address;
 
@@ -288,6 +318,17 @@ module axil_regs_tb;
     check_read(8'h0C);
     write(8'h0C, 32'h0000_7777, 4'h3, 1);
     check_read(8'h0C);
+    check_outputs();
+
+    // Held writes cut by the port enable, each after a write that the
+    // reset must undo
+    write(8'h24, 32'h0000_0013, 4'h1, 0);
+    write(8'h1C, 32'h0012_3456, 4'hF, 0);
+    write_cut_by_reset(8'h24, 32'h0000_0013, 4'h1);
+    write(8'h24, 32'h0000_0013, 4'h1, 0);
+    write(8'h1C, 32'h0012_3456, 4'hF, 0);
+    write_cut_by_reset(8'h1C, 32'h00AB_CDEF, 4'hF);
+    check_read(8'h1C);
     check_outputs();
 
     $display("BENCH PASS");
