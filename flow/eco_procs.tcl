@@ -17,8 +17,13 @@ proc flavour_master {cell flavour} {
 proc data_path_cells {path_end} {
   set cells {}
   set pins [[$path_end path] pins]
-  set end_inst [[$path_end pin] instance]
+  set end_pin [$path_end pin]
+  set end_inst [$end_pin instance]
   foreach pin $pins {
+    # The path's own end may be an output port; only its start stops the walk
+    if {$pin eq $end_pin} {
+      continue
+    }
     if {[$pin is_top_level_port]} {
       break
     }

@@ -51,6 +51,21 @@ if {$step eq "list"} {
     puts $file [list $name]
   }
   close $file
+
+  # Partitions with a hold miss at an input pin
+  set blocks {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
+      -slack_max 0] {
+    set inst [[$path_end pin] instance]
+    if {[get_property [get_lib_cells -of_objects $inst] name] in $hardened_blocks} {
+      lappend blocks [get_full_name $inst]
+    }
+  }
+  set file [open $::env(ECO_SHIFT_CELLS).blocks w]
+  foreach block [lsort -unique $blocks] {
+    puts $file $block
+  }
+  close $file
   puts [format "eco_shift: %d swaps made, shift hold at FF %.1f ps, %d cells on paths under %s ps" \
     $swapped $hold [llength $names] $eco_hold_margin]
 } else {
@@ -92,6 +107,192 @@ if {$step eq "list"} {
     puts "eco_shift: $name [$old getName] to [$master getName]"
     puts $swap_file [list [$cell getName] [$master getName]]
     incr swapped
+  }
+
+  # Worst setup into cells and worst hold out of them, clock pins aside
+  proc sink_slacks {cells} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cells] {
+      if {[string match -nocase */clk [get_full_name $pin]]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set setup [expr {min($setup, $slack)}]
+        }
+      } elseif {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+    return [list $setup $hold]
+  }
+
+  # The registers, gates and partition pins that a clock buffer's output
+  # reaches through further buffers
+  proc clock_sinks {driver} {
+    set sinks {}
+    set frontier [list $driver]
+    while {[llength $frontier]} {
+      set next {}
+      foreach pin $frontier {
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            lappend next [get_pins -of_objects $cell -filter "direction == output"]
+          } else {
+            lappend sinks $load
+          }
+        }
+      }
+      set frontier $next
+    }
+    return $sinks
+  }
+
+  # One flavour faster for a clock buffer, kept where the cells that it
+  # clocks keep the rounds' margins or get no worse
+  set faster {R L L SL}
+  proc hasten {name cells} {
+    global block faster eco_setup_margin eco_hold_margin swapped
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      set cell [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set old [$cell getMaster]
+    if {![regexp {^BUF.*_ASAP7_75t_(L|R|SL)$} [$old getName] -> flavour]} {
+      return 0
+    }
+    if {$flavour eq "SL"} {
+      return 1
+    }
+    set master [flavour_master $cell [dict get $faster $flavour]]
+    lassign [sink_slacks $cells] setup_was hold_was
+    $cell swapMaster $master
+    lassign [sink_slacks $cells] setup hold
+    if {($setup < $eco_setup_margin && $setup < $setup_was) || ($hold < $eco_hold_margin && $hold < $hold_was)} {
+      $cell swapMaster $old
+      puts [format "eco_shift: clock buffer %s kept at %s, setup in %.1f ps, hold out %.1f ps" $name \
+        [$old getName] $setup $hold]
+      return 0
+    }
+    puts [format "eco_shift: clock buffer %s %s to %s, setup in %.1f ps, hold out %.1f ps" $name \
+      [$old getName] [$master getName] $setup $hold]
+    puts $::swap_file [list [$cell getName] [$master getName]]
+    incr swapped
+    return 1
+  }
+
+  # A hold miss at a partition's input that no data cell mends, such as a
+  # scan input behind one RVT buffer, takes the partition's clock earlier.
+  # From the partition's clock pin up, each tree buffer whose loads all lie
+  # on such partitions' branches goes one flavour faster, where the setup
+  # slack into those partitions and the hold slack out of them keep the
+  # rounds' margins or get no worse. The walk stops at a shared branch, a
+  # gate or a swap that is kept.
+  set file [open $::env(ECO_SHIFT_CELLS).blocks]
+  set blocks [string trim [read $file]]
+  close $file
+  set branch {}
+  set frontier {}
+  foreach partition $blocks {
+    lappend branch [get_full_name [get_pins $partition/clk]]
+    lappend frontier [get_pins $partition/clk]
+  }
+  while {[llength $frontier]} {
+    set drivers {}
+    foreach pin $frontier {
+      set net [get_nets -of_objects $pin]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set shared 0
+      foreach load $loads {
+        if {[get_full_name $load] ni $branch} {
+          set shared 1
+        }
+      }
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {$shared} {
+        puts "eco_shift: clock buffer $name shared with other loads, kept"
+      } elseif {$name ni $drivers} {
+        lappend drivers $name
+      }
+    }
+    set frontier {}
+    foreach name $drivers {
+      if {![hasten $name [get_cells $blocks]]} {
+        continue
+      }
+      set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      lappend branch [get_full_name $input]
+      lappend frontier $input
+    }
+  }
+
+  # Registers of clk clocked over 40 ps after the mean arrival, against
+  # sign-off's port skew limit of 46.9 ps (run T: mbist_done_reg 53.5 ps
+  # late), take their clock buffers one flavour faster, from the leaf up
+  # while the register stays late. A buffer is left alone where it clocks a
+  # register over 25 ps before the mean, since a swap moves it by up to
+  # 15 ps, or more than 400 sinks.
+  set skew_late 40.0
+  set skew_early 25.0
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr {[dict get $means ss] * 1e12}]
+  set lateness {}
+  dict for {pin corners} $pins {
+    dict set lateness [get_full_name $pin] [expr {[dict get $corners ss] * 1e12 - $mean}]
+  }
+  set late_pins {}
+  dict for {pin late} $lateness {
+    if {$late > $skew_late} {
+      lappend late_pins [list $pin $late]
+    }
+  }
+  foreach item [lsort -real -decreasing -index 1 $late_pins] {
+    lassign $item pin late
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    while {[llength $driver] == 1 && $late > $skew_late} {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      set sinks [clock_sinks $driver]
+      if {![llength $sinks] || [llength $sinks] > 400} {
+        break
+      }
+      set early 0
+      foreach sink $sinks {
+        set key [get_full_name $sink]
+        if {[dict exists $lateness $key] && [dict get $lateness $key] < -$skew_early} {
+          set early 1
+        }
+      }
+      if {$early} {
+        puts "eco_shift: clock buffer $name also clocks an early register, kept"
+        break
+      }
+      set was [get_property [get_pins $pin] arrival_max_rise]
+      if {![hasten $name [get_cells -of_objects $sinks]]} {
+        break
+      }
+      set late [expr {$late + [get_property [get_pins $pin] arrival_max_rise] - $was}]
+      dict set lateness $pin $late
+      set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  set latest {}
+  dict for {pin corners} $pins {
+    lappend latest [list [get_full_name $pin] [expr {([dict get $corners ss] - [dict get $means ss]) * 1e12}]]
+  }
+  foreach item [lrange [lsort -real -decreasing -index 1 $latest] 0 4] {
+    puts [format "eco_shift: %s %.1f ps after the mean arrival of clk at SS" {*}$item]
   }
   close $swap_file
   sta::find_timing_cmd 1
