@@ -1,11 +1,13 @@
-# Shift-mode hold for the top's ECO stage. The rounds of flow/eco.tcl time
-# the functional clocks with the test controls free, so paths clocked by
-# scan_clk through the root muxes are not seen there. Run R's sign-off read
-# -2.4 ps of hold at FF in shift mode on fte_ready's paths where those
-# rounds read +3.1 ps. ECO_SHIFT_STEP selects the session:
-#   list  shift mode at FF: the cells on hold paths under the margin
+# Shift-mode hold and clock arrival for the top's ECO stage. The rounds of
+# flow/eco.tcl time the functional clocks with the test controls free, so
+# paths clocked by scan_clk through the root muxes are not seen there. Run
+# R's sign-off read -2.4 ps of hold at FF in shift mode on fte_ready's
+# paths where those rounds read +3.1 ps. ECO_SHIFT_STEP selects the session:
+#   list  shift mode at FF: the cells on hold paths under the margin, and
+#         the partitions with a hold miss at an input
 #   swap  the functional modes at both corners: those cells one flavour
-#         slower where setup keeps its margin
+#         slower where setup keeps its margin, those partitions' clock
+#         branches and the late registers' clock buffers one flavour faster
 # Both read the routed database with the swaps found so far and the
 # parasitics that flow/eco.tcl extracted.
 source flow/load.tcl

@@ -67,7 +67,8 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 
 # Timing ECO of the top on its routed database, which its final stage
 # reads (eco_stage): the rounds, then two rounds for hold in shift mode,
-# whose paths the rounds don't time, and a last list that reports it
+# whose paths the rounds don't time, and for the late registers' clock
+# arrival, and a last list that reports shift-mode hold
 eco_shift_step = $(call run_stage,$(TOP),$(if $(filter list,$(1)),SIGNOFF_MODE=shift FLOW_CORNERS=,FLOW_CORNERS="ss ff") \
 	ECO_SHIFT_STEP=$(1) ECO_SHIFT_CELLS=$(BUILD)/$(TOP)/5_eco_shift_cells$(if $(filter after,$(2)),_after,$(2)).txt \
 	$(OPENROAD) flow/eco_shift.tcl,5_eco_shift_$(1)$(2))
