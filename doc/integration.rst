@@ -13,15 +13,15 @@ supply, time and test the block.
 The block's function is revision 0x02 (ID 0x4D520002, with STATUS.ROW_RANGE).
 Release 1.0 is revision 0x01, and release 1.1 is revision 0x02 made as an
 ECO of release 1.0's top. Release 1.2 is revision 0x02 by the full flow
-(run R), with every ready and valid output low from the first edge that
-samples its reset low, one Gaussian in each four-cycle slot and means of
-exactly -8192 kept (the interface document gives the behaviour). Its
-pins, pin order, outline, power grid and partition are those of release
-1.0, and its cells and clock tree are its own. Release 1.2 passed sign-off
-at both levels, but flat timing across the hierarchy misses setup by
-13.2 ps (Open items).
+(run T), with every ready and valid output low from the first edge that
+samples its reset low, one Gaussian in each four-cycle slot, means of
+exactly -8192 kept and an AXI4-Lite write lost when its reset falls while
+the write is held (the interface document gives the behaviour). Its pins,
+pin order, outline, power grid and partition are those of release 1.0,
+and its cells and clock tree are its own. Release 1.2 passed sign-off at
+both levels.
 
-The figures below come from run R and stand in one table at the end of
+The figures below come from run T and stand in one table at the end of
 this document with the part of the run that made each. Run N (release 1.0)
 and run A, the first routed run with the old clock distribution, are
 quoted where they help to compare.
@@ -135,11 +135,11 @@ reset.
 In run A every bit's three registers stood at the east end of the block,
 so the west inputs crossed the die before their first register and missed
 the west budget (table of figures). The new implementation places the west
-stage at the west pins and the east stage at the east pins, and in run R
-every share of the cycle meets its budget at every corner; the least
-margin is the block's share to ``fte_data`` and ``fte_valid`` at SS, 467.5
-of 563 ps (run N: 226.7 ps), since the port enable that gates
-``fte_valid`` was placed at the west side of the die. ``make check-views`` reads these shares from the top's
+stage at the west pins and the east stage at the east pins, and in run T
+every share of the cycle meets its budget at every corner. The least
+margin is the block's share to ``fte_data`` and ``fte_valid`` at SS, 470.5
+of 563 ps (run N: 226.7 ps), since ``fte_valid`` passes the gate of its
+port enable. ``make check-views`` reads these shares from the top's
 functional models (``checks/feed_shares.py``), with the mean port-register
 arrival from sign-off, and fails where one misses; a model with one
 ``ftw_data`` setup arc raised to 150 ps failed it (319.6 ps against 375).
@@ -178,7 +178,7 @@ workload with all four partitions on dense bands, which sign-off also uses
 for power and IR drop. The standard-cell figures are those of the
 project's power check. The SRAMs have typical-only views and estimated
 power, so every figure that includes them is an estimate. The figures of
-run R are in the table of figures.
+run T are in the table of figures.
 
 The feed-through's registers are never gated, so their clock power counts
 in every workload. Its power at full traffic is given on its own, for the
@@ -284,12 +284,12 @@ every interface, the clock-to-output delay of nine outputs at 11.52 and
 ``ctl_clk``. It fails on a difference over 1% or 2 ps. On run A every arc
 at SS, TT and FF agreed within 0.4 ps, and a model with one setup arc
 moved by 10 ps failed; on run N every arc agreed within 0.1 ps, and on
-run R within 2 ps once the models' clock tree paths were set from the
+runs R and T within 2 ps, with the models' clock tree paths set from the
 netlist. Under
 about 8 fF the timer's delay on the output port nets changed with the
 order in which loads were set, by up to 21 ps, so the check reads the models at the block's own port load and above. The
 netlist's insertion delays count the partitions' own trees from their
-models, which write_timing_model leaves out of the top's clock arcs. In
+models, which write_timing_model leaves out of the top's clock arcs. Since
 run R the latest sinks of ``clk`` are inside the partitions, so the flow
 sets each clock's clock tree paths in the models from the netlist's
 arrivals with the partitions' own trees.
@@ -297,7 +297,7 @@ arrivals with the partitions' own trees.
 Figures
 -------
 
-Every figure below is from run R, release 1.2, with the run's part named
+Every figure below is from run T, release 1.2, with the run's part named
 in the last column; run N's figure (release 1.0) follows in brackets where
 it helps to compare.
 
@@ -311,131 +311,130 @@ it helps to compare.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 425 to 514
-     - 325 to 390
-     - 264 to 320
-     - run R timing models (run N: 415 to 502 at SS)
+     - 434 to 517
+     - 330 to 400
+     - 264 to 335
+     - run T timing models (run N: 415 to 502 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 454 to 475
-     - 339 to 355
-     - 271 to 286
-     - run R timing models (run N: 455 to 478 at SS)
+     - 455 to 477
+     - 340 to 357
+     - 272 to 287
+     - run T timing models (run N: 455 to 478 at SS)
    * - mean arrival of the ``clk`` port registers (ps)
-     - 467.0
-     - 350.6
-     - 283.5
-     - run R sign-off (run N: 465.1, 348.9, 282.1)
+     - 474.5
+     - 356.3
+     - 288.2
+     - run T sign-off (run N: 465.1, 348.9, 282.1)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 468.0
-     - 349.5
-     - 279.7
-     - run R sign-off (run N: 470.7, 351.4, 281.5)
-   * - mean arrival of the ``scan_clk`` port registers in shift (ps)
-     - 487.2
-     - 364.8
-     - 294.5
-     - run R sign-off
-   * - port skew, limit 46.9 ps (ps)
-     - 31.1, the worst mode and corner
-     - --
-     - --
-     - run R sign-off, passes (run N: 36.5 of ``clk`` in func at SS)
-   * - worst setup slack in func (ps)
-     - +6.7
-     - +108.8
-     - +151.5
-     - run R sign-off, passes (run N: +13.9 at SS)
-   * - worst hold slack in func / in shift (ps)
-     - +26.3 / +26.3
-     - +18.6 / +18.6
-     - +5.9 / +4.0
-     - run R sign-off, passes (run N: +7.8 / +7.1 at FF)
-   * - flat setup / hold slack across the hierarchy, func (ps)
-     - -13.2 / +26.3
-     - --
-     - +132.4 / +4.8
-     - run R flat timing check, setup fails (run N: +12.3 at SS)
-   * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
-     - 712.9
-     - 793.9
-     - 834.8
-     - run R timing models, without derates, passes (run N: 715.3 at SS)
-   * - block's share of the cycle to ``ftw_ready``, 563 allowed (ps)
-     - 447.3
-     - 341.6
-     - 281.9
-     - run R timing models at 11.5 fF, without derates, passes (run N: 505.5 at SS)
-   * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
-     - 467.5
-     - 347.1
+     - 469.6
+     - 350.6
      - 280.5
-     - run R timing models at 11.5 fF, without derates, passes (run N: 226.7 at SS)
+     - run T sign-off (run N: 470.7, 351.4, 281.5)
+   * - mean arrival of the ``scan_clk`` port registers in shift (ps)
+     - 494.6
+     - 370.6
+     - 299.1
+     - run T sign-off
+   * - port skew, limit 46.9 ps (ps)
+     - 43.7, the worst mode and corner
+     - --
+     - --
+     - run T sign-off, passes (run N: 36.5 of ``clk`` in func at SS)
+   * - worst setup slack in func (ps)
+     - +14.1
+     - +110.8
+     - +167.4
+     - run T sign-off, passes (run N: +13.9 at SS)
+   * - worst hold slack in func / in shift (ps)
+     - +12.4 / +12.4
+     - +17.2 / +17.2
+     - +5.4 / +4.5
+     - run T sign-off, passes (run N: +7.8 / +7.1 at FF)
+   * - flat setup / hold slack across the hierarchy, func (ps)
+     - +4.0 / +12.4
+     - --
+     - +167.4 / +5.4
+     - run T flat timing check, passes; hold in shift at FF +5.2 (run N: +12.3 at SS)
+   * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
+     - 707.7
+     - 796.4
+     - 839.7
+     - run T timing models, without derates, passes (run N: 715.3 at SS)
+   * - block's share of the cycle to ``ftw_ready``, 563 allowed (ps)
+     - 459.8
+     - 374.9
+     - 327.8
+     - run T timing models at 11.5 fF, without derates, passes (run N: 505.5 at SS)
+   * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
+     - 470.5
+     - 373.2
+     - 315.7
+     - run T timing models at 11.5 fF, without derates, passes (run N: 226.7 at SS)
    * - east neighbour's share of the cycle to ``fte_ready``, budget 375 (ps)
-     - 490.4
-     - 601.9
-     - 657.1
-     - run R timing models, without derates, passes (run N: 511.8 at SS)
+     - 498.1
+     - 619.1
+     - 683.6
+     - run T timing models, without derates, passes (run N: 511.8 at SS)
    * - power at full load, all cells and SRAMs (mW)
      - --
-     - 186.72
+     - 186.73
      - --
-     - run R sign-off, estimate (SRAM power)
+     - run T sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
-     - 70.18 / 22.23 / 5.86
+     - 70.18 / 22.24 / 5.90
      - --
-     - run R power check
+     - run T power check
    * - one partition and idle against full load, limits 40% and 15%
      - --
      - 31.7% / 8.4%
      - --
-     - run R power check, passes
+     - run T power check, passes
    * - SRAM power at full load / one partition / idle (mW)
      - --
      - 84.0 / 32.3 / 3.6
      - --
-     - run R power check, estimate
+     - run T power check, estimate
    * - feed-through, no traffic / full traffic (mW)
      - --
-     - 4.06 / 13.64
+     - 4.03 / 13.64
      - --
-     - run R power check
+     - run T power check
    * - static IR drop, limit 2.1% (top share)
      - --
      - 1.30%
      - --
-     - run R sign-off, estimate (SRAM power)
+     - run T sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%
      - --
-     - run R partition sign-off, estimate
+     - run T partition sign-off, estimate
    * - scan chains and flops per chain
      - 84 chains, 256 to 361
      - --
      - --
-     - run R scan-shift check of the final netlists
+     - run T scan-shift check of the final netlists
    * - cycles from ``mbist_en`` to ``mbist_done``, the first edge counted
      - 5,126
      - --
      - --
-     - run R MBIST check of the final netlists
+     - run T MBIST check of the final netlists
 
 The neighbours' shares count from the mean port-register arrival and leave
 out the 5% derates and the 28 ps uncertainty, which sign-off applies. Run
-R's shares all meet their budgets, by 95.5 ps at the least. The power
+T's shares all meet their budgets, by 92.5 ps at the least. The power
 figures are at the typical corner.
 
 Open items
 ----------
 
-- Margins: both levels passed sign-off on run R, but setup slack at the
-  top is +6.7 ps at SS and hold +4.0 ps in shift at FF, and flat timing
-  across the hierarchy misses setup by 13.2 ps at SS on the paths from
-  ``fte_ready`` into the feed-through's east stage. The flat session takes
-  the port budgets against the mean clock arrival of every register, the
-  partitions' included, and sign-off against the top's own. The release
-  bars were not run on run R.
+- Margins: both levels passed sign-off and the release bars on run T, but
+  the top has +14.1 ps of setup at SS, +4.5 ps of hold in shift at FF and
+  43.7 ps of port skew against 46.9, and flat timing across the hierarchy
+  +4.0 ps of setup at SS. The flat session takes the port budgets against
+  the mean clock arrival of every register, the partitions' included, and
+  sign-off against the top's own.
 - The timing models are not checked against the netlist below 8 fF on the
   outputs, where the timer's result was not stable, and the shift models
   have no check of their own.

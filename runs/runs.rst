@@ -418,6 +418,50 @@ routing, so they are not measured yet.
      - 39,171 synthesized
      - 7,117 own cells
      - 65.6%
+   * - :doc:`release_1_2_run_t`, run S (top ahead, run R's partition)
+     - manuka_rast
+     - global route; stopped in detailed routing
+     - +1.3
+     - 0
+     - --
+     - 0
+     - --
+     - 39,785 synthesized
+     - --
+     - --
+   * - :doc:`release_1_2_run_t`, run T (release 1.2 build)
+     - tile_renderer
+     - GDS, SIGNOFF PASS with ``--record``; release bars pass
+     - +22.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,641.6
+     - 54.8%
+   * - :doc:`release_1_2_run_t`, run T, first part
+     - manuka_rast
+     - GDS; sign-off fails slack (-4.9 ps) and port skew (53.5 ps)
+     - -4.9
+     - -4.9
+     - -0.5
+     - 0
+     - --
+     - 39,785 synthesized
+     - --
+     - 65.6%
+   * - :doc:`release_1_2_run_t`, run T (release 1.2 build)
+     - manuka_rast
+     - GDS, SIGNOFF PASS with ``--record``
+     - +14.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 39,785 synthesized
+     - 7,132 own cells
+     - 65.6%
 
 The analyses of release 1.0's and release 1.1's databases for the
 planning of release 1.2, which built nothing, are in
