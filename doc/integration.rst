@@ -13,7 +13,7 @@ supply, time and test the block.
 The block's function is revision 0x02 (ID 0x4D520002, with STATUS.ROW_RANGE).
 Release 1.0 is revision 0x01, and release 1.1 is revision 0x02 made as an
 ECO of release 1.0's top. Release 1.2 is revision 0x02 by the full flow
-(run T), with every ready and valid output low from the first edge that
+(run U), with every ready and valid output low from the first edge that
 samples its reset low, one Gaussian in each four-cycle slot, means of
 exactly -8192 kept and an AXI4-Lite write lost when its reset falls while
 the write is held (the interface document gives the behaviour). Its pins,
@@ -21,7 +21,7 @@ pin order, outline, power grid and partition are those of release 1.0,
 and its cells and clock tree are its own. Release 1.2 passed sign-off at
 both levels.
 
-The figures below come from run T and stand in one table at the end of
+The figures below come from run U and stand in one table at the end of
 this document with the part of the run that made each. Run N (release 1.0)
 and run A, the first routed run with the old clock distribution, are
 quoted where they help to compare.
@@ -135,9 +135,9 @@ reset.
 In run A every bit's three registers stood at the east end of the block,
 so the west inputs crossed the die before their first register and missed
 the west budget (table of figures). The new implementation places the west
-stage at the west pins and the east stage at the east pins, and in run T
+stage at the west pins and the east stage at the east pins, and in run U
 every share of the cycle meets its budget at every corner. The least
-margin is the block's share to ``fte_data`` and ``fte_valid`` at SS, 470.5
+margin is the block's share to ``fte_data`` and ``fte_valid`` at SS, 461.6
 of 563 ps (run N: 226.7 ps), since ``fte_valid`` passes the gate of its
 port enable. ``make check-views`` reads these shares from the top's
 functional models (``checks/feed_shares.py``), with the mean port-register
@@ -178,7 +178,7 @@ workload with all four partitions on dense bands, which sign-off also uses
 for power and IR drop. The standard-cell figures are those of the
 project's power check. The SRAMs have typical-only views and estimated
 power, so every figure that includes them is an estimate. The figures of
-run T are in the table of figures.
+run U are in the table of figures.
 
 The feed-through's registers are never gated, so their clock power counts
 in every workload. Its power at full traffic is given on its own, for the
@@ -297,7 +297,7 @@ arrivals with the partitions' own trees.
 Figures
 -------
 
-Every figure below is from run T, release 1.2, with the run's part named
+Every figure below is from run U, release 1.2, with the run's part named
 in the last column; run N's figure (release 1.0) follows in brackets where
 it helps to compare.
 
@@ -311,128 +311,128 @@ it helps to compare.
      - FF
      - Run, status
    * - ``clk`` insertion delay, earliest to latest (ps)
-     - 434 to 517
-     - 330 to 400
-     - 264 to 335
-     - run T timing models (run N: 415 to 502 at SS)
+     - 428 to 516
+     - 329 to 400
+     - 264 to 336
+     - run U timing models (run N: 415 to 502 at SS)
    * - ``ctl_clk`` insertion delay, earliest to latest (ps)
-     - 455 to 477
-     - 340 to 357
-     - 272 to 287
-     - run T timing models (run N: 455 to 478 at SS)
+     - 455 to 479
+     - 340 to 359
+     - 272 to 289
+     - run U timing models (run N: 455 to 478 at SS)
    * - mean arrival of the ``clk`` port registers (ps)
-     - 474.5
-     - 356.3
+     - 474.7
+     - 356.4
      - 288.2
-     - run T sign-off (run N: 465.1, 348.9, 282.1)
+     - run U sign-off (run N: 465.1, 348.9, 282.1)
    * - mean arrival of the ``ctl_clk`` port registers (ps)
-     - 469.6
-     - 350.6
-     - 280.5
-     - run T sign-off (run N: 470.7, 351.4, 281.5)
+     - 470.3
+     - 351.1
+     - 281.2
+     - run U sign-off (run N: 470.7, 351.4, 281.5)
    * - mean arrival of the ``scan_clk`` port registers in shift (ps)
-     - 494.6
-     - 370.6
-     - 299.1
-     - run T sign-off
+     - 494.8
+     - 370.7
+     - 299.2
+     - run U sign-off
    * - port skew, limit 46.9 ps (ps)
-     - 43.7, the worst mode and corner
+     - 44.0, the worst mode and corner
      - --
      - --
-     - run T sign-off, passes (run N: 36.5 of ``clk`` in func at SS)
+     - run U sign-off, passes (run N: 36.5 of ``clk`` in func at SS)
    * - worst setup slack in func (ps)
-     - +14.1
-     - +110.8
-     - +167.4
-     - run T sign-off, passes (run N: +13.9 at SS)
+     - +17.0
+     - +110.5
+     - +166.3
+     - run U sign-off, passes (run N: +13.9 at SS)
    * - worst hold slack in func / in shift (ps)
-     - +12.4 / +12.4
-     - +17.2 / +17.2
-     - +5.4 / +4.5
-     - run T sign-off, passes (run N: +7.8 / +7.1 at FF)
+     - +18.3 / +18.3
+     - +20.1 / +20.1
+     - +4.8 / +3.2
+     - run U sign-off, passes (run N: +7.8 / +7.1 at FF)
    * - flat setup / hold slack across the hierarchy, func (ps)
-     - +4.0 / +12.4
+     - +6.1 / +18.3
      - --
-     - +167.4 / +5.4
-     - run T flat timing check, passes; hold in shift at FF +5.2 (run N: +12.3 at SS)
+     - +166.3 / +4.8
+     - run U flat timing check, passes; hold in shift at FF +4.6 (run N: +12.3 at SS)
    * - west neighbour's share of the cycle to ``ftw_data``, budget 375 (ps)
-     - 707.7
-     - 796.4
-     - 839.7
-     - run T timing models, without derates, passes (run N: 715.3 at SS)
+     - 714.2
+     - 793.0
+     - 835.9
+     - run U timing models, without derates, passes (run N: 715.3 at SS)
    * - block's share of the cycle to ``ftw_ready``, 563 allowed (ps)
-     - 459.8
-     - 374.9
-     - 327.8
-     - run T timing models at 11.5 fF, without derates, passes (run N: 505.5 at SS)
+     - 455.3
+     - 372.9
+     - 326.5
+     - run U timing models at 11.5 fF, without derates, passes (run N: 505.5 at SS)
    * - block's share of the cycle to ``fte_data`` and ``fte_valid``, 563 allowed (ps)
-     - 470.5
-     - 373.2
-     - 315.7
-     - run T timing models at 11.5 fF, without derates, passes (run N: 226.7 at SS)
+     - 461.6
+     - 365.6
+     - 309.0
+     - run U timing models at 11.5 fF, without derates, passes (run N: 226.7 at SS)
    * - east neighbour's share of the cycle to ``fte_ready``, budget 375 (ps)
-     - 498.1
-     - 619.1
-     - 683.6
-     - run T timing models, without derates, passes (run N: 511.8 at SS)
+     - 500.6
+     - 621.6
+     - 684.8
+     - run U timing models, without derates, passes (run N: 511.8 at SS)
    * - power at full load, all cells and SRAMs (mW)
      - --
-     - 186.73
+     - 186.72
      - --
-     - run T sign-off, estimate (SRAM power)
+     - run U sign-off, estimate (SRAM power)
    * - standard-cell power at full load / one partition / idle (mW)
      - --
-     - 70.18 / 22.24 / 5.90
+     - 70.18 / 22.23 / 5.89
      - --
-     - run T power check
+     - run U power check
    * - one partition and idle against full load, limits 40% and 15%
      - --
      - 31.7% / 8.4%
      - --
-     - run T power check, passes
+     - run U power check, passes
    * - SRAM power at full load / one partition / idle (mW)
      - --
      - 84.0 / 32.3 / 3.6
      - --
-     - run T power check, estimate
+     - run U power check, estimate
    * - feed-through, no traffic / full traffic (mW)
      - --
      - 4.03 / 13.64
      - --
-     - run T power check
+     - run U power check
    * - static IR drop, limit 2.1% (top share)
      - --
      - 1.30%
      - --
-     - run T sign-off, estimate (SRAM power)
+     - run U sign-off, estimate (SRAM power)
    * - static IR drop inside the partition, limit 0.3%
      - --
      - 0.24%
      - --
-     - run T partition sign-off, estimate
+     - run U partition sign-off, estimate
    * - scan chains and flops per chain
      - 84 chains, 256 to 361
      - --
      - --
-     - run T scan-shift check of the final netlists
+     - run U scan-shift check of the final netlists
    * - cycles from ``mbist_en`` to ``mbist_done``, the first edge counted
      - 5,126
      - --
      - --
-     - run T MBIST check of the final netlists
+     - run U MBIST check of the final netlists
 
 The neighbours' shares count from the mean port-register arrival and leave
 out the 5% derates and the 28 ps uncertainty, which sign-off applies. Run
-T's shares all meet their budgets, by 92.5 ps at the least. The power
+U's shares all meet their budgets, by 101.4 ps at the least. The power
 figures are at the typical corner.
 
 Open items
 ----------
 
-- Margins: both levels passed sign-off and the release bars on run T, but
-  the top has +14.1 ps of setup at SS, +4.5 ps of hold in shift at FF and
-  43.7 ps of port skew against 46.9, and flat timing across the hierarchy
-  +4.0 ps of setup at SS. The flat session takes the port budgets against
+- Margins: both levels passed sign-off and the release bars on run U, but
+  the top has +17.0 ps of setup at SS, +3.2 ps of hold in shift at FF and
+  44.0 ps of port skew against 46.9, and flat timing across the hierarchy
+  +6.1 ps of setup at SS and +4.6 ps of hold in shift at FF. The flat session takes the port budgets against
   the mean clock arrival of every register, the partitions' included, and
   sign-off against the top's own.
 - The timing models are not checked against the netlist below 8 fF on the

@@ -462,6 +462,28 @@ routing, so they are not measured yet.
      - 39,785 synthesized
      - 7,132 own cells
      - 65.6%
+   * - :doc:`release_1_2_run_u`, run U (release 1.2, one clean build)
+     - tile_renderer
+     - GDS, SIGNOFF PASS with ``--record``, equal to run T's; release bars pass
+     - +22.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 29,867 synthesized
+     - 4,641.6
+     - 54.8%
+   * - :doc:`release_1_2_run_u`, run U (release 1.2, one clean build)
+     - manuka_rast
+     - GDS, SIGNOFF PASS with ``--record``; release bars pass
+     - +17.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 39,785 synthesized
+     - 7,132 own cells
+     - 65.6%
 
 The analyses of release 1.0's and release 1.1's databases for the
 planning of release 1.2, which built nothing, are in

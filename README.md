@@ -9,42 +9,40 @@ to back in two pixel lanes. Pixels leave on a 64-bit AXI4-Stream. The top
 `manuka_rast` also carries the feature extractor's 512-bit bus from west to
 east and holds the AXI4-Lite configuration registers.
 
-![top of run T after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_t_route.png)
+![top of run U after routing: signal and clock wires on M2 to M7](runs/manuka_rast_run_u_route.png)
 
 ## Status
 
-Main is release 1.2, revision 0x02 of the block by the full flow (run T,
-`runs/release_1_2_run_t.rst`), with the top's port fixes: every ready and
+Main is release 1.2, revision 0x02 of the block by the full flow (run U,
+`runs/release_1_2_run_u.rst`), with the top's port fixes: every ready and
 valid output is low from the first edge that samples its reset low, a
 Gaussian presented in its slot is taken there, a mean that truncates to
 exactly -8192 is kept, the feed-through's incoming `ftw_valid` and
 `fte_ready` reach it ungated while its outputs stay gated, and an
 AXI4-Lite write held when `ctl_rst_n` falls is lost. Sign-off gives
-SIGNOFF PASS at both levels with `--record` on run T's databases (29
+SIGNOFF PASS at both levels with `--record` on run U's databases (29
 checks at the top, 28 at the partition). Every own check passes, flat
-timing across the hierarchy included (setup +4.0 ps at SS, hold +5.2 ps
+timing across the hierarchy included (setup +6.1 ps at SS, hold +4.6 ps
 in shift at FF), the hand-off views were written and their check passes,
 and the release bars pass at both levels (29 checks at the partition, 30
 at the top). The pending list is empty.
 
-One exit criterion stays open: run T is not one uninterrupted `make
-signoff` of the release commit. Its first part, `make signoff` of cb6d2eb
-from an empty build folder, built both levels and failed the top's
-sign-off (setup -4.9 ps at SS to `ftw_ready`, hold -0.5 ps in shift at
-FF, port skew 53.5 ps), and was stopped. The ECO stage's rules were then
-mended (5fda29c), and the same command in the same clone ran the top again
-from its ECO stage on run T's routed database. The figures below come
-from run T, whose build inputs are those of commit 5fda29c; later commits
-change only documents, run records, recorded figures and two comments of
-the ECO stage (c149e9b). CI (`.ci/run`) on a clean clone of c149e9b with
-an empty HOME passed its nine groups (model, cases, unit benches,
-sign-off's lock, design and bench groups at both levels, coverage,
-mutants, the early checks and the partition through global placement) in
-7 min 24 s on 15 cores, beside run T's own checks.
+Run U is one uninterrupted `make -j3 signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=8 JOBS=8` of 57ef0ff from a clean clone with an empty build
+folder: both levels to GDS, both sign-offs, the own checks, the views and
+their check, exit 0 after 3 h 42 min 41 s on 15 cores. The release bars
+ran beside it in the same clone, the partition's on 57ef0ff's recorded
+figures (which run U's equal) and the top's on 0220f09, which commits run
+U's recorded figures. The figures below come from run U; commits after
+57ef0ff change only documents, run records and recorded figures.
+CI (`.ci/run`) on a clean clone of 0220f09 with an empty HOME passed its
+nine groups (model, cases, unit benches, sign-off's lock, design and bench
+groups at both levels, coverage, mutants, the early checks and the
+partition through global placement) in 7 min 7 s on 15 cores.
 
 ## Targets and results
 
-Figures come from run T's sign-off with `--record` at both levels (rows in
+Figures come from run U's sign-off with `--record` at both levels (rows in
 `runs/signoff.csv`) and from the own checks on the same databases with
 sign-off's parasitics, unless the row names another run.
 
@@ -58,10 +56,10 @@ sign-off's parasitics, unless the row names another run.
 | cells after synthesis | requirements: about 25,000 per partition and 18,000 of the top's own logic, about 118,000 in all; sign-off ceiling 50,000 / 78,000 | 29,867: **missed** | 39,785 of its own, 159,083 in all: **missed**, 35% over, since the projection unit alone is about 25,000 cells for 26 full-precision products a Gaussian at an initiation interval of four; within the ceilings |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) |
 | utilization | 54% (partition) | 54.8% | 65.6% with the partitions |
-| setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps | +14.1 ps (SS, func and mbist) / +4.5 ps (shift, FF); every mode passes at SS, TT and FF |
-| flat timing across the hierarchy | 0 | -- | pass: setup +4.0 ps at SS in func and mbist, hold +5.4 ps in func and +5.2 ps in shift at FF |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.6 ps, 65.2 ps, port skew 43.7 ps |
-| clock slew, every tree pin | 60 ps | own check 46.7 ps at SS (pass) | sign-off 38.4 ps at TT; own check 53.3 ps at SS on every tree pin, every mode (pass) |
+| setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps | +17.0 ps (SS, func and mbist) / +3.2 ps (shift, FF); every mode passes at SS, TT and FF |
+| flat timing across the hierarchy | 0 | -- | pass: setup +6.1 ps at SS in func and mbist, hold +4.8 ps in func and +4.6 ps in shift at FF |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.8 ps, 72.1 ps, port skew 44.0 ps |
+| clock slew, every tree pin | 60 ps | own check 46.7 ps at SS (pass) | sign-off 38.5 ps at TT; own check 50.4 ps at SS on every tree pin, every mode (pass) |
 | slew, capacitance, fanout | Liberty's and 0.32 ns | pass | pass, no pin over |
 | scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,638 flops, 256 to 361 a chain) |
 | MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles as the check counts, the first edge included) |
@@ -69,11 +67,11 @@ sign-off's parasitics, unless the row names another run.
 | layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass |
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
-| power | -- | 38.75 mW on the workload | 186.73 mW on the workload (macros 173.39 mW, estimates) |
+| power | -- | 38.75 mW on the workload | 186.72 mW on the workload (macros 173.39 mW, estimates) |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks); release bars pass (29 checks) | **SIGNOFF PASS** (29 checks); release bars pass (30 checks) |
 | idle and one-partition power ratios, with the feed-through carrying no traffic | 15% and 40% | -- | 8.4% and 31.7% of 70.18 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass); the feed-through at full traffic is 13.64 mW |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 84 arcs at each of SS, TT and FF, within 1% or 2 ps |
-| feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 92.5 ps (block's share to `fte_data` and `fte_valid` at SS, 470.5 ps) |
+| feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 101.4 ps (block's share to `fte_data` and `fte_valid` at SS, 461.6 ps) |
 
 ## Releases
 
@@ -81,7 +79,7 @@ sign-off's parasitics, unless the row names another run.
 |---|---|---|---|---|
 | 1.0 | 71f15b3 | 0x01 | run N, full flow | 822010d: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
 | 1.1 | 3284928 | 0x02 | run N's databases and the ECO stages; run P from a clean checkout | 67d68f8: `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
-| 1.2 | this commit | 0x02 with the port fixes | run T, full flow in two parts | this commit: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
+| 1.2 | this commit | 0x02 with the port fixes | run U, full flow, one clean build | this commit: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
 
 Release 1.1 was a functional ECO on release 1.0's routed top with 25
 spare groups, and its partition is release 1.0's (`runs/release_1_1.rst`,
@@ -91,21 +89,23 @@ make target or CI group of this commit includes them. Run R, the earlier
 release 1.2 build that failed flat timing (`runs/release_1_2.rst`), made
 two threshold swaps fixed by instance name after its ECO rounds; they are
 kept in `eco/run_r_fixed_swaps.tcl`, outside the build, and run inside
-`flow/eco.tcl` at 15d0302 (`make signoff` there). Release 1.0 was run N,
+`flow/eco.tcl` at 15d0302 (`make signoff` there). Run T built release 1.2
+before run U in two parts, the second from the top's ECO stage after the
+stage's rules were mended (`runs/release_1_2_run_t.rst`). Release 1.0 was run N,
 `make signoff` of 414719f from an empty build folder
 (`runs/clean_build_n.rst`).
 
-| Item | Release 1.0 (run N) | Release 1.1 | Release 1.2 (run T) |
+| Item | Release 1.0 (run N) | Release 1.1 | Release 1.2 (run U) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS, 29 checks; release bars pass | SIGNOFF PASS, 30 checks; release bars pass | SIGNOFF PASS, 29 checks; release bars pass |
-| setup, SS (func, mbist) | +13.9 ps | +13.1 ps | +14.1 ps |
-| hold, FF (func, mbist / shift) | +7.8 / +7.1 ps | +5.4 / +5.6 ps | +5.4 / +4.5 ps |
-| port skew, latency, skew | 36.7, 485.0, 108.3 ps | 37.4, 485.6, 109.6 ps | 43.7, 494.6, 65.2 ps |
-| IR drop, power | 1.30%, 186.84 mW | 1.30%, 186.85 mW | 1.30%, 186.73 mW |
-| ECO threshold swaps | 1,239 | 1,239 and the functional ECO | 896 (24 of them clock-tree buffers) |
-| registers, routed wire | 7,219, 640,693 um | 7,222, 642,675 um | 7,234, 650,805 um |
+| setup, SS (func, mbist) | +13.9 ps | +13.1 ps | +17.0 ps |
+| hold, FF (func, mbist / shift) | +7.8 / +7.1 ps | +5.4 / +5.6 ps | +4.8 / +3.2 ps |
+| port skew, latency, skew | 36.7, 485.0, 108.3 ps | 37.4, 485.6, 109.6 ps | 44.0, 494.8, 72.1 ps |
+| IR drop, power | 1.30%, 186.84 mW | 1.30%, 186.85 mW | 1.30%, 186.72 mW |
+| ECO threshold swaps | 1,239 | 1,239 and the functional ECO | 906 (21 of them clock-tree buffers) |
+| registers, routed wire | 7,219, 640,693 um | 7,222, 642,675 um | 7,234, 650,910 um |
 | MBIST, power ratios (idle, one partition) | pass, 8.3% / 31.7% | pass, 8.3% / 31.8% | pass (5,126 cycles), 8.4% / 31.7% of 70.18 mW |
-| views check, feed-through shares | pass, least margin 57.5 ps | pass, least margin 55.8 ps | pass at SS, TT and FF (84 arcs), least margin 92.5 ps |
+| views check, feed-through shares | pass, least margin 57.5 ps | pass, least margin 55.8 ps | pass at SS, TT and FF (84 arcs), least margin 101.4 ps |
 | DRC, LVS | 0, pass | 0, pass | 0, pass |
 
 ## Open items
@@ -118,28 +118,27 @@ kept in `eco/run_r_fixed_swaps.tcl`, outside the build, and run inside
   lanes (38,040 at the planned four). The plan's corrected sizes of
   30,000 and 39,000 and the locked ceilings of 50,000 and 78,000 are met
   ('Manuka-RAST specification', section 'RTL freeze').
-- Run T is not one uninterrupted `make signoff` of the release commit, as
-  the exit criteria ask: its first part, on cb6d2eb, failed the top's
-  sign-off and was stopped, and its second part ran the top from the ECO
-  stage on with the mended rules of 5fda29c (`runs/release_1_2_run_t.rst`).
-  The partition's sign-off and release bars ran on the first part's
-  partition, whose inputs 5fda29c leaves unchanged. No uninterrupted
-  duration of a full build on this machine is measured.
-- Margins are thin: setup +14.1 ps at SS and hold +4.5 ps in shift at FF
-  at the top, port skew 43.7 ps against 46.9, and flat timing +4.0 ps of
-  setup at SS. Before the ECO stage the top stood at -17.6 ps of setup. The ECO stage times
-  shift-mode hold and the port registers' clock arrival with the flow's
-  own parasitics, which in run T read about 5 ps more hold miss in shift
-  than sign-off's, and it moved 24 clock-tree buffers to SLVT after the
-  tree was built (run T), so the tree that sign-off reads is not the one
-  that the tree stage balanced.
+- Margins are thin: setup +17.0 ps at SS and hold +3.2 ps in shift at FF
+  at the top, port skew 44.0 ps against 46.9, and flat timing +6.1 ps of
+  setup at SS and +4.6 ps of hold in shift at FF (run U). Before the ECO
+  stage the top stood at -11.1 ps of setup (run T: -17.6 ps). The ECO
+  stage times shift-mode hold and the port registers' clock arrival with
+  the flow's own parasitics, which do not agree with sign-off's: after the
+  stage the flow read +4.8 ps of shift hold at FF and sign-off +3.2 ps on
+  another path (run U; in run T the flow read 5.2 ps more miss than
+  sign-off). It moved 21 clock-tree buffers to SLVT after the tree was
+  built (run U), so the tree that sign-off reads is not the one that the
+  tree stage balanced.
 - Builds of the same inputs differ: run Q and run R placed the top
   identically, but the tree stage's detailed placement mirrored 22,349 and
   22,351 instances, and the routes, the ECO swaps and the slacks differ
   from there. Run T's partition has run R's netlist but another routed
   DEF, and timing views up to 0.1 ps apart, so the top differs from
-  placement on. Runs N and P had rebuilt byte for byte. The cause was not
-  found.
+  placement on. Run U rebuilt run T's partition byte for byte (routed DEF
+  and views) and the top's netlist and placement, and the two tops part at
+  the global-route stage, where the router counted five more vias at pins
+  after pin access and hold repair added 194 buffers against 193. Runs N
+  and P had rebuilt byte for byte. The cause was not found.
 - An assertion of `ctl_rst_n` inside the setup window of the `clk` edge
   that would take a waiting first beat can leave the beat's acceptance
   undecided, since the `ctl_clk` port enable gates registers of a live
@@ -201,10 +200,10 @@ KLayout, Python 3.11 with numpy and pytest, and the ASAP7 platform under
 | `make place` | both levels through placement (`build/<level>/3_place.odb`) |
 | `make bench` | the top-level testbench at both levels through `signoff` |
 | `make mutants` | sign-off's mutant analysis of the bench |
-| `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | revision 0x02 by the full flow (run T ran it in two parts, `runs/release_1_2_run_t.rst`): both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
+| `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` | revision 0x02 by the full flow (run U, `runs/release_1_2_run_u.rst`, 3 h 43 min on 15 cores): both levels to GDS, the partition's views, the bump check, `signoff run` at each level as soon as its layout stands (the partition's while the top is built), the project's own checks and the hand-off views with their check; each level's exit status stays in `build/signoff/<level>.status` |
 | `make release` | `signoff run --release` at both levels on the build that `make signoff` left, after its recorded figures are committed |
 | `make views` | the hand-off views of both levels from the final databases: GDS, LEF abstract, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models (func and shift, one corner a session) and the power and IR report |
-| `make check-views` | the top's functional models against its routed netlist at each corner (80 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
+| `make check-views` | the top's functional models against its routed netlist at each corner (84 arcs, 1% or 2 ps), and the feed-through's shares of the cycle at the abutment read from those models |
 | `make -f checks/checks.mk checks` | the project's own checks on the final databases: scan shift, MBIST, four-state run, flat timing, clock slew, power ratios, layout targets |
 
 Release 1.0's and release 1.1's own commands are in the README of the
