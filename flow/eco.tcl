@@ -48,9 +48,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 
 # Slew and capacitance misses take SLVT at their net's driver, whose
-# stronger output keeps the routed load, where hold keeps a guard. Run J
-# left four pins up to 12 ps over the limit at SS after global route's
-# repair, on scan inputs and a long data net.
+# stronger output keeps the routed load, where hold keeps a guard. Slew is
+# judged against eco_slew_limit, below the kit's limit, since sign-off
+# extracts the routed wires afresh; the pins over the kit's own limit are
+# counted apart.
+set_max_transition $eco_slew_limit [current_design]
 proc limit_drivers {} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
@@ -84,8 +86,12 @@ foreach name [limit_drivers] {
 # A full timing update, since the incremental one read -901 ps after
 # these swaps where a full path search found no violation
 sta::find_timing_cmd 1
-puts [format "eco: %d swaps for slew and capacitance, %d pins over the slew limit and %d over the capacitance limit left" \
-  $limit_swaps [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts [format "eco: %d swaps for slew and capacitance, %d pins over %.0f ps of slew and %d over the capacitance limit left" \
+  $limit_swaps [sta::max_slew_violation_count] $eco_slew_limit [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -violators
+# A design limit far above the kit's leaves the kit's limit binding again
+set_max_transition 1e6 [current_design]
+puts [format "eco: %d pins over the kit's slew limit" [sta::max_slew_violation_count]]
 
 close $swap_file
 puts [format "eco: %d swaps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $swapped $setup_before \

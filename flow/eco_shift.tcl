@@ -238,19 +238,46 @@ if {$step eq "list"} {
     }
   }
 
-  # Registers of clk clocked over 40 ps after the mean arrival, against
-  # sign-off's port skew limit of 46.9 ps (run T: mbist_done_reg 53.5 ps
-  # late), take their clock buffers one flavour faster, from the leaf up
-  # while the register stays late. A buffer is left alone where it clocks a
-  # register over 25 ps before the mean, since a swap moves it by up to
-  # 15 ps, or more than 400 sinks.
+  # Registers of clk clocked over 40 ps after the mean arrival at either
+  # corner of this session, against sign-off's port skew limit of 46.9 ps
+  # at every corner, take their clock buffers one flavour faster, from the
+  # leaf up while the register stays late. A register's offset is read at
+  # each corner against that corner's mean, and the latest offset counts,
+  # since a branch of long wires lags more at FF than at SS. A buffer is
+  # left alone where it clocks a register over 25 ps before the mean at
+  # either corner, since a swap moves it by up to 15 ps, or more than 400
+  # sinks.
   set skew_late 40.0
   set skew_early 25.0
   lassign [::clock_arrival::measure clk] name pins means
-  set mean [expr {[dict get $means ss] * 1e12}]
+  # {latest earliest} offset from the mean over the corners, in ps
+  proc arrival_offsets {arrivals means} {
+    set late -1e9
+    set early 1e9
+    dict for {corner time} $arrivals {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      set late [expr {max($late, $offset)}]
+      set early [expr {min($early, $offset)}]
+    }
+    return [list $late $early]
+  }
+  # The same for one register after a swap, against the means measured
+  # before the swaps
+  proc pin_offsets {pin means} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    return [arrival_offsets [dict get $found clk] $means]
+  }
   set lateness {}
-  dict for {pin corners} $pins {
-    dict set lateness [get_full_name $pin] [expr {[dict get $corners ss] * 1e12 - $mean}]
+  set earliness {}
+  set sta_pins {}
+  dict for {pin arrivals} $pins {
+    set key [get_full_name $pin]
+    lassign [arrival_offsets $arrivals $means] late early
+    dict set lateness $key $late
+    dict set earliness $key $early
+    dict set sta_pins $key $pin
   }
   set late_pins {}
   dict for {pin late} $lateness {
@@ -258,6 +285,8 @@ if {$step eq "list"} {
       lappend late_pins [list $pin $late]
     }
   }
+  puts [format "eco_shift: %d registers of clk over %.0f ps after the mean arrival at SS or FF" \
+    [llength $late_pins] $skew_late]
   foreach item [lsort -real -decreasing -index 1 $late_pins] {
     lassign $item pin late
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
@@ -265,12 +294,13 @@ if {$step eq "list"} {
       set name [get_full_name [get_cells -of_objects $driver]]
       set sinks [clock_sinks $driver]
       if {![llength $sinks] || [llength $sinks] > 400} {
+        puts [format "eco_shift: clock buffer %s drives %d sinks, kept" $name [llength $sinks]]
         break
       }
       set early 0
       foreach sink $sinks {
         set key [get_full_name $sink]
-        if {[dict exists $lateness $key] && [dict get $lateness $key] < -$skew_early} {
+        if {[dict exists $earliness $key] && [dict get $earliness $key] < -$skew_early} {
           set early 1
         }
       }
@@ -278,23 +308,26 @@ if {$step eq "list"} {
         puts "eco_shift: clock buffer $name also clocks an early register, kept"
         break
       }
-      set was [get_property [get_pins $pin] arrival_max_rise]
       if {![hasten $name [get_cells -of_objects $sinks]]} {
         break
       }
-      set late [expr {$late + [get_property [get_pins $pin] arrival_max_rise] - $was}]
+      lassign [pin_offsets [dict get $sta_pins $pin] $means] late early
       dict set lateness $pin $late
+      dict set earliness $pin $early
+      puts [format "eco_shift: %s now %.1f ps after the mean arrival" $pin $late]
       set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     }
   }
   lassign [::clock_arrival::measure clk] name pins means
-  set latest {}
-  dict for {pin corners} $pins {
-    lappend latest [list [get_full_name $pin] [expr {([dict get $corners ss] - [dict get $means ss]) * 1e12}]]
-  }
-  foreach item [lrange [lsort -real -decreasing -index 1 $latest] 0 4] {
-    puts [format "eco_shift: %s %.1f ps after the mean arrival of clk at SS" {*}$item]
+  foreach corner [dict keys $means] {
+    set latest {}
+    dict for {pin arrivals} $pins {
+      lappend latest [list [get_full_name $pin] [expr {([dict get $arrivals $corner] - [dict get $means $corner]) * 1e12}]]
+    }
+    foreach item [lrange [lsort -real -decreasing -index 1 $latest] 0 4] {
+      puts [format "eco_shift: %s %.1f ps after the mean arrival of clk at %s" {*}$item [string toupper $corner]]
+    }
   }
   close $swap_file
   sta::find_timing_cmd 1

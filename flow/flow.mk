@@ -106,6 +106,7 @@ $(BUILD)/$(TOP)/6_final.gds: $(BUILD)/$(PARTITION)/6_final.gds
 # and its input paths' buffers are spread after each hold repair
 $(BUILD)/$(TOP)/2_floorplan.odb: flow/preplace_$(TOP).tcl
 $(BUILD)/$(TOP)/4_cts.odb $(BUILD)/$(TOP)/5_grt.odb: flow/port_buffers.tcl
+$(BUILD)/$(TOP)/5_grt.odb: flow/block_buffers.tcl
 $(BUILD)/$(TOP)/4_cts.odb: flow/clock_edits.tcl
 
 # The top reads the partition's abstract and timing views

@@ -46,6 +46,12 @@ if {![info exists grt_repair_hold] || $grt_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 global_route -start_incremental
+# Where a level sets block_output_slew, the nets of hardened blocks'
+# outputs get a buffer at the pin where a load's slew exceeds it
+if {[info exists block_output_slew]} {
+  source flow/block_buffers.tcl
+  buffer_block_outputs [ord::get_db_block] $block_output_slew $block_output_buffer
+}
 if {[info exists port_escape]} {
   source flow/port_buffers.tcl
   spread_port_buffers [ord::get_db_block] $port_escape

@@ -107,6 +107,9 @@ set max_fanout 64
 # Partition outputs with loads farther than this get a buffer at their pin
 set block_output_reach 60
 set block_output_buffer BUFx4_ASAP7_75t_L
+# and, at global route, those whose slew at a load exceeds this (ps at SS),
+# against sign-off's limit of 320 ps, for the routed wires' detours
+set block_output_slew 220
 set setup_margin 0
 
 # Clock tree. Leaf clusters stay small, so that the clock pins' slew stays
@@ -187,3 +190,6 @@ set eco_hold_margin 10
 # Swaps keep this much of the other check's slack through the cell
 set eco_hold_guard 10
 set eco_setup_guard 30
+# Slew that the ECO stage mends at the nets' drivers (ps): sign-off's limit
+# of 320 ps at SS less a margin for its own extraction of the routed wires
+set eco_slew_limit 290
