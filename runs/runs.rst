@@ -484,6 +484,39 @@ routing, so they are not measured yet.
      - 39,785 synthesized
      - 7,132 own cells
      - 65.6%
+   * - :doc:`run_w_slew`, run V (4f48569, default threads)
+     - manuka_rast
+     - GDS; sign-off fails slew at SS (323.3 ps on ``_49984_/B``); clocks pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 39,785 synthesized
+     - --
+     - --
+   * - :doc:`run_w_slew`, run W (19a74bf)
+     - tile_renderer
+     - GDS, SIGNOFF PASS with ``--record``
+     - +25.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,867 synthesized
+     - --
+     - --
+   * - :doc:`run_w_slew`, run W (19a74bf)
+     - manuka_rast
+     - GDS, SIGNOFF FAIL on slew at SS (323.3 ps on ``_49984_/B``, listed in the pending list); the other 28 checks pass
+     - +13.2
+     - 0
+     - +7.7
+     - 0
+     - --
+     - 39,785 synthesized
+     - --
+     - 65.6%
 
 The analyses of release 1.0's and release 1.1's databases for the
 planning of release 1.2, which built nothing, are in

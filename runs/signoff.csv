@@ -8,20 +8,20 @@ manuka_rast,bench_render_cycles,289493
 manuka_rast,bench_splat_tiles,8848
 manuka_rast,bench_workload_end_ns,267587
 manuka_rast,bench_workload_start_ns,14581
-manuka_rast,cell_area_um2,7132.17
+manuka_rast,cell_area_um2,7180.74
 manuka_rast,core_area_um2,130478
 manuka_rast,die_area_um2,132139
 manuka_rast,excepted_endpoints,72
 manuka_rast,exceptions,10
-manuka_rast,hold_slack_ns,0.003237
+manuka_rast,hold_slack_ns,0.007659
 manuka_rast,max_delays_ns,2.814
 manuka_rast,period_ns,0.938
-manuka_rast,power_mw,186.721
+manuka_rast,power_mw,186.755
 manuka_rast,render_cycles_ratio,1.02245
-manuka_rast,setup_slack_ns,0.017007
+manuka_rast,setup_slack_ns,0.013211
 manuka_rast,synth_cells,39785
 manuka_rast,timed_endpoints,48914
-manuka_rast,wire_length_um,650910
+manuka_rast,wire_length_um,652362
 tile_renderer,bench_idle_end_ns,12339
 tile_renderer,bench_idle_start_ns,10463
 tile_renderer,bench_lanes,2
@@ -36,10 +36,10 @@ tile_renderer,core_area_um2,17555
 tile_renderer,die_area_um2,18168
 tile_renderer,excepted_endpoints,0
 tile_renderer,exceptions,3
-tile_renderer,hold_slack_ns,0.007583
+tile_renderer,hold_slack_ns,0.007083
 tile_renderer,period_ns,0.938
-tile_renderer,power_mw,38.7493
-tile_renderer,setup_slack_ns,0.022265
+tile_renderer,power_mw,38.7517
+tile_renderer,setup_slack_ns,0.025095
 tile_renderer,synth_cells,29867
 tile_renderer,timed_endpoints,26316
-tile_renderer,wire_length_um,183719
+tile_renderer,wire_length_um,183736

@@ -13,32 +13,25 @@ east and holds the AXI4-Lite configuration registers.
 
 ## Status
 
-Main is release 1.2, revision 0x02 of the block by the full flow (run U,
-`runs/release_1_2_run_u.rst`), with the top's port fixes: every ready and
-valid output is low from the first edge that samples its reset low, a
-Gaussian presented in its slot is taken there, a mean that truncates to
-exactly -8192 is kept, the feed-through's incoming `ftw_valid` and
-`fte_ready` reach it ungated while its outputs stay gated, and an
-AXI4-Lite write held when `ctl_rst_n` falls is lost. Sign-off gives
-SIGNOFF PASS at both levels with `--record` on run U's databases (29
-checks at the top, 28 at the partition). Every own check passes, flat
-timing across the hierarchy included (setup +6.1 ps at SS, hold +4.6 ps
-in shift at FF), the hand-off views were written and their check passes,
-and the release bars pass at both levels (29 checks at the partition, 30
-at the top). The pending list is empty.
+The top's sign-off fails at main's flow: slew at SS on one pin,
+`_49984_/B`, reads 323.3 ps against 320 ps in every mode, and the three
+items are listed as misses in `signoff/pending` (runs V and W,
+`runs/run_w_slew.rst`). Everything else passes at both levels in run W,
+the port skew at 44.6 ps against 46.9.
 
-Run U is one uninterrupted `make -j3 signoff SIGNOFF_ARGS=--record
-FLOW_THREADS=8 JOBS=8` of 57ef0ff from a clean clone with an empty build
-folder: both levels to GDS, both sign-offs, the own checks, the views and
-their check, exit 0 after 3 h 42 min 41 s on 15 cores. The release bars
-ran beside it in the same clone, the partition's on 57ef0ff's recorded
-figures (which run U's equal) and the top's on 0220f09, which commits run
-U's recorded figures. The figures below come from run U; commits after
-57ef0ff change only documents, run records and recorded figures.
-CI (`.ci/run`) on a clean clone of 0220f09 with an empty HOME passed its
-nine groups (model, cases, unit benches, sign-off's lock, design and bench
-groups at both levels, coverage, mutants, the early checks and the
-partition through global placement) in 7 min 7 s on 15 cores.
+Run W is `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8`
+of 19a74bf, whose flow is main's, in a fresh clone with an empty build
+folder: partition SIGNOFF PASS with `--record` (28 checks), top SIGNOFF
+FAIL on the electrical check alone (28 checks pass), setup +13.2 ps, hold
++7.7 ps, port skew 44.6 ps, IR drop 1.30%, 186.76 mW. Its recorded figures
+are in `runs/signoff.csv`. Its own checks, views and views check were not
+read. Run V, `make -j3 signoff` of 4f48569 with the Makefile's defaults,
+gave the same slew miss on the same pin; its clock check passed.
+
+Release 1.2 (4f48569, run U) passed sign-off on the machine that built it,
+but `make signoff` of that commit gives the same slew miss here (run V).
+The rows below come from run U and its own checks unless a row names run
+W.
 
 ## Targets and results
 
@@ -58,9 +51,9 @@ sign-off's parasitics, unless the row names another run.
 | utilization | 54% (partition) | 54.8% | 65.6% with the partitions |
 | setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps | +17.0 ps (SS, func and mbist) / +3.2 ps (shift, FF); every mode passes at SS, TT and FF |
 | flat timing across the hierarchy | 0 | -- | pass: setup +6.1 ps at SS in func and mbist, hold +4.8 ps in func and +4.6 ps in shift at FF |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.8 ps, 72.1 ps, port skew 44.0 ps |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.8 ps, 72.1 ps, port skew 44.0 ps; run W: 493.8 ps, 67.2 ps, 44.6 ps |
 | clock slew, every tree pin | 60 ps | own check 46.7 ps at SS (pass) | sign-off 38.5 ps at TT; own check 50.4 ps at SS on every tree pin, every mode (pass) |
-| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | pass, no pin over |
+| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | **missed** in run W (and run V): 323.3 ps at `_49984_/B` at SS in every mode, listed in `signoff/pending`; run U had no pin over |
 | scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,638 flops, 256 to 361 a chain) |
 | MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles as the check counts, the first edge included) |
 | SLVT share | at most 32% | 0.1% | 0.3% (0.2% over both levels) |
@@ -68,7 +61,7 @@ sign-off's parasitics, unless the row names another run.
 | IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
 | power | -- | 38.75 mW on the workload | 186.72 mW on the workload (macros 173.39 mW, estimates) |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks); release bars pass (29 checks) | **SIGNOFF PASS** (29 checks); release bars pass (30 checks) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks); release bars pass (29 checks) | run U: **SIGNOFF PASS** (29 checks), release bars pass (30 checks); run W: **SIGNOFF FAIL** on slew at SS, listed in `signoff/pending` |
 | idle and one-partition power ratios, with the feed-through carrying no traffic | 15% and 40% | -- | 8.4% and 31.7% of 70.18 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass); the feed-through at full traffic is 13.64 mW |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 84 arcs at each of SS, TT and FF, within 1% or 2 ps |
 | feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 101.4 ps (block's share to `fte_data` and `fte_valid` at SS, 461.6 ps) |
@@ -79,7 +72,7 @@ sign-off's parasitics, unless the row names another run.
 |---|---|---|---|---|
 | 1.0 | 71f15b3 | 0x01 | run N, full flow | 822010d: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
 | 1.1 | 3284928 | 0x02 | run N's databases and the ECO stages; run P from a clean checkout | 67d68f8: `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
-| 1.2 | this commit | 0x02 with the port fixes | run U, full flow, one clean build | this commit: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
+| 1.2 | 4f48569 | 0x02 with the port fixes | run U, full flow, one clean build | 4f48569: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` (here it gives the slew miss of run V) |
 
 Release 1.1 was a functional ECO on release 1.0's routed top with 25
 spare groups, and its partition is release 1.0's (`runs/release_1_1.rst`,
@@ -110,6 +103,12 @@ stage's rules were mended (`runs/release_1_2_run_t.rst`). Release 1.0 was run N,
 
 ## Open items
 
+- Slew at SS on `_49984_/B` is 323.3 ps against 320 ps (runs V and W). A
+  BUFx2 repair buffer at partition 3's `px_tdata[20]` drives it over
+  106 um; global route estimated 224 ps there, under its repair margin,
+  and the ECO stage's threshold swap of the driver left 323.3 ps. A
+  stronger driver or a buffer on the routed net, or a wider repair margin
+  at global route, is not built.
 - The cell count misses the requirements' sizes: 29,867 cells a partition
   against about 25,000, 39,785 of the top's own against 18,000, and
   159,083 in all against about 118,000 (35% over). The projection unit
