@@ -1,4 +1,5 @@
-# Threshold swaps that flow/eco.tcl found, made on the routed database
+# Threshold swaps that flow/eco.tcl found, made on the routed database;
+# flow/eco_slew.tcl reads the result
 source flow/load.tcl
 read_db $out/5_route.odb
 set block [ord::get_db_block]
@@ -21,4 +22,4 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 puts "eco_apply: $count swaps"
-write_db $out/5_eco.odb
+write_db $out/5_eco_apply.odb

@@ -68,12 +68,15 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/route.tcl $(flow_common)
 # Timing ECO of the top on its routed database, which its final stage
 # reads (eco_stage): the rounds, then two rounds for hold in shift mode,
 # whose paths the rounds don't time, and for the late registers' clock
-# arrival, and a last list that reports shift-mode hold
+# arrival, a last list that reports shift-mode hold, the swaps made on the
+# routed database, and slew repair: the pins over the ECO's slew limit in
+# each sign-off mode, then their drivers resized and routed again
 eco_shift_step = $(call run_stage,$(TOP),$(if $(filter list,$(1)),SIGNOFF_MODE=shift FLOW_CORNERS=,FLOW_CORNERS="ss ff") \
 	ECO_SHIFT_STEP=$(1) ECO_SHIFT_CELLS=$(BUILD)/$(TOP)/5_eco_shift_cells$(if $(filter after,$(2)),_after,$(2)).txt \
 	$(OPENROAD) flow/eco_shift.tcl,5_eco_shift_$(1)$(2))
+eco_slew_list = $(call run_stage,$(TOP),SIGNOFF_MODE=$(1) ECO_SLEW_STEP=list $(OPENROAD) flow/eco_slew.tcl,5_eco_slew_list_$(1))
 $(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/eco_shift.tcl \
-		flow/eco_apply.tcl flow/report.tcl checks/cell_views.tcl flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
+		flow/eco_apply.tcl flow/eco_slew.tcl flow/report.tcl checks/cell_views.tcl flow/$(TOP).tcl constraints/$(TOP).sdc $(flow_common)
 	$(call run_stage,$(TOP),FLOW_CORNERS="ss ff" $(OPENROAD) flow/eco.tcl,5_eco)
 	$(call eco_shift_step,list,1)
 	$(call eco_shift_step,swap,1)
@@ -81,6 +84,10 @@ $(BUILD)/$(TOP)/5_eco.odb: $(BUILD)/$(TOP)/5_route.odb flow/eco.tcl flow/eco_pro
 	$(call eco_shift_step,swap,2)
 	$(call eco_shift_step,list,after)
 	$(call run_stage,$(TOP),$(OPENROAD) flow/eco_apply.tcl,5_eco_apply)
+	$(call eco_slew_list,func)
+	$(call eco_slew_list,shift)
+	$(call eco_slew_list,mbist)
+	$(call run_stage,$(TOP),FLOW_CORNERS="ss ff" ECO_SLEW_STEP=repair $(OPENROAD) flow/eco_slew.tcl,5_eco_slew)
 $(BUILD)/$(TOP)/6_final.odb: $(BUILD)/$(TOP)/5_eco.odb
 .PHONY: eco-$(TOP)
 eco-$(TOP): $(BUILD)/$(TOP)/5_eco.odb

@@ -193,3 +193,8 @@ set eco_setup_guard 30
 # Slew that the ECO stage mends at the nets' drivers (ps): sign-off's limit
 # of 320 ps at SS less a margin for its own extraction of the routed wires
 set eco_slew_limit 290
+# Drivers of the pins still over eco_slew_limit after the swaps, in any of
+# these sign-off modes, are resized until their loads' slew on the routed
+# wires reaches eco_resize_slew (ps), then routed again (flow/eco_slew.tcl)
+set eco_slew_modes {func shift mbist}
+set eco_resize_slew 270
