@@ -173,11 +173,12 @@ set grt_layer_adjustments {}
 # again after setup repair, with a margin.
 set grt_slew_margin 20
 
-# Timing ECO on the routed database, before the fillers: threshold swaps
-# only, which keep every wire. A first trial that inserted buffers (run A)
-# restarted detailed routing on every net, and on run E repair in a
-# session with the routed database crashed in the global router's
-# callbacks (signal 11) or found no global route for a net (RSZ-0074).
+# Timing ECO on the routed database, before the fillers: threshold swaps,
+# which keep every wire, then the resizing of the drivers whose loads'
+# slew stays over eco_slew_limit, whose nets are routed again. The
+# resizer's own repair is not used there: in a session with the routed
+# database it crashed in the global router's callbacks (signal 11) or
+# found no global route for a net (RSZ-0074).
 set eco_stage 1
 set eco_rounds 6
 set eco_paths 400

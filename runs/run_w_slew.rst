@@ -6,8 +6,8 @@ defaults (``FLOW_THREADS=4 JOBS=4``) in a fresh clone with an empty build
 folder, started at 20:38:30 UTC on 2026-12-28. Run W is ``make -j3 signoff
 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8`` of 19a74bf in a fresh clone
 with an empty build folder, started at 21:47:56 UTC. Both ran side by side
-on the 15 cores. This record was written while their own checks and views
-were still running; those were not read.
+on the 15 cores. Neither run's own checks, views or views check were read
+for this record.
 
 What 19a74bf changes
 --------------------
@@ -30,12 +30,14 @@ Item                            Run V (4f48569, 4 threads)   Run W (19a74bf, 8 t
 partition sign-off              SIGNOFF PASS, 29 checks      SIGNOFF PASS with ``--record``,
                                                              28 checks; setup +25.1 ps,
                                                              hold +7.1 ps
-top sign-off                    electrical fails (below);    SIGNOFF FAIL: electrical
-                                clocks pass, 21 of 21 items  fails (below); the other 28
-                                                             checks pass
+top sign-off                    electrical and clocks fail   SIGNOFF FAIL: electrical
+                                (below); its log ends after  fails (below); the other 28
+                                the sdc check                checks pass
 top slew at SS, func, shift     323.3 ps at ``_49984_/B``,   323.3 ps at ``_49984_/B``,
 and mbist                       over 320 ps                  over 320 ps
-top port skew                   within 46.9 ps (clocks pass) 44.6 ps
+top port skew, FF, func and     47.7 ps at                   44.6 ps
+mbist                           ``feed_ftw_ready_reg``,
+                                over 46.9 ps
 top setup / hold                --                           +13.2 ps / +7.7 ps
 top clock latency, skew         --                           493.8 ps, 67.2 ps
 IR drop, power                  --                           1.30%, 186.76 mW
@@ -72,8 +74,13 @@ runs, so the new global-route step buffered none.
 Port skew
 ---------
 
-Neither run repeated the 47.7 ps at FF on ``feed_ftw_ready_reg``. In run
-W, the ECO stage's step found 28 registers over 40 ps after the mean at
+Run V repeated the reported port skew exactly: its clocks check passed 19
+of 21 items::
+
+  fail port_skew/func/FF/clk: 0.047725 ns (at most 0.0469), feed_ftw_ready_reg/CLK at 0.3346, mean 0.2869; 3 of 1933 port registers over
+  fail port_skew/mbist/FF/clk: 0.047725 ns (at most 0.0469), feed_ftw_ready_reg/CLK at 0.3346, mean 0.2869; 3 of 1933 port registers over
+
+In run W, the ECO stage's step found 28 registers over 40 ps after the mean at
 SS or FF, among them ``feed_ftw_ready_reg``, whose clock buffers it moved
 to faster flavours from 48.2 ps to 44.2 ps after the mean::
 
@@ -100,10 +107,10 @@ Layout
 Open
 ----
 
-- The slew miss needs a stronger driver or a buffer on the routed net,
-  which the ECO stage, with threshold swaps only, cannot make; or a wider
-  global-route repair margin for long nets, whose estimate read 224 ps
-  where the routed wire gives 323 ps. Neither was built.
+- Threshold swaps, the ECO stage's only repair at 19a74bf, keep the
+  driver's size and cannot mend this slew. The stage's slew repair from
+  8ec9797 on resizes such drivers on the routed database and routes their
+  nets again (:doc:`run_x_slew_eco`).
 - Run V's top sign-off figures other than the electrical and clock
   checks, and both runs' own checks, views and views check, were not read
   for this record.

@@ -486,7 +486,7 @@ routing, so they are not measured yet.
      - 65.6%
    * - :doc:`run_w_slew`, run V (4f48569, default threads)
      - manuka_rast
-     - GDS; sign-off fails slew at SS (323.3 ps on ``_49984_/B``); clocks pass
+     - GDS; sign-off fails slew at SS (323.3 ps on ``_49984_/B``) and port skew at FF (47.7 ps on ``feed_ftw_ready_reg``)
      - --
      - --
      - --
@@ -514,6 +514,28 @@ routing, so they are not measured yet.
      - +7.7
      - 0
      - --
+     - 39,785 synthesized
+     - --
+     - 65.6%
+   * - :doc:`run_x_slew_eco`, run X (8ec9797, run W's partition)
+     - tile_renderer
+     - sign-off again, SIGNOFF PASS with ``--record``
+     - +25.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,867 synthesized
+     - --
+     - --
+   * - :doc:`run_x_slew_eco`, run X (8ec9797, run W's routed database)
+     - manuka_rast
+     - ECO stage with slew repair to GDS, SIGNOFF PASS with ``--record`` (29 checks); worst slew 281.8 ps at SS
+     - +12.8
+     - 0
+     - +7.6
+     - 0
+     - 0
      - 39,785 synthesized
      - --
      - 65.6%

@@ -8,20 +8,20 @@ manuka_rast,bench_render_cycles,289493
 manuka_rast,bench_splat_tiles,8848
 manuka_rast,bench_workload_end_ns,267587
 manuka_rast,bench_workload_start_ns,14581
-manuka_rast,cell_area_um2,7180.74
+manuka_rast,cell_area_um2,7180.78
 manuka_rast,core_area_um2,130478
 manuka_rast,die_area_um2,132139
 manuka_rast,excepted_endpoints,72
 manuka_rast,exceptions,10
-manuka_rast,hold_slack_ns,0.007659
+manuka_rast,hold_slack_ns,0.007579
 manuka_rast,max_delays_ns,2.814
 manuka_rast,period_ns,0.938
 manuka_rast,power_mw,186.755
 manuka_rast,render_cycles_ratio,1.02245
-manuka_rast,setup_slack_ns,0.013211
+manuka_rast,setup_slack_ns,0.012763
 manuka_rast,synth_cells,39785
 manuka_rast,timed_endpoints,48914
-manuka_rast,wire_length_um,652362
+manuka_rast,wire_length_um,652373
 tile_renderer,bench_idle_end_ns,12339
 tile_renderer,bench_idle_start_ns,10463
 tile_renderer,bench_lanes,2

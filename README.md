@@ -13,25 +13,37 @@ east and holds the AXI4-Lite configuration registers.
 
 ## Status
 
-The top's sign-off fails at main's flow: slew at SS on one pin,
-`_49984_/B`, reads 323.3 ps against 320 ps in every mode, and the three
-items are listed as misses in `signoff/pending` (runs V and W,
-`runs/run_w_slew.rst`). Everything else passes at both levels in run W,
-the port skew at 44.6 ps against 46.9.
+Both levels pass sign-off at main's flow in run X
+(`runs/run_x_slew_eco.rst`): SIGNOFF PASS with `--record` at the
+partition (28 checks) and at the top (29 checks), and `signoff/pending`
+is empty. The top's worst slew at SS is 281.8 ps (`_49779_/B`, limit
+320 ps), setup +12.8 ps, hold +7.6 ps, port skew 44.9 ps (limit 46.9),
+IR drop 1.30%, 186.76 mW; its recorded figures are in
+`runs/signoff.csv`.
 
-Run W is `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8`
-of 19a74bf, whose flow is main's, in a fresh clone with an empty build
-folder: partition SIGNOFF PASS with `--record` (28 checks), top SIGNOFF
-FAIL on the electrical check alone (28 checks pass), setup +13.2 ps, hold
-+7.7 ps, port skew 44.6 ps, IR drop 1.30%, 186.76 mW. Its recorded figures
-are in `runs/signoff.csv`. Its own checks, views and views check were not
-read. Run V, `make -j3 signoff` of 4f48569 with the Makefile's defaults,
-gave the same slew miss on the same pin; its clock check passed.
+Run X is `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=6`
+at 8ec9797 with the pending list emptied, on a copy of run W's build
+folder (19a74bf, built from an empty folder). The flow of the two commits
+differs in the top's ECO stage alone, so make reran that stage, the
+final stage, GDS and sign-off at both levels, and no earlier stage. No
+build of main from an empty folder has run. The ECO stage's new slew
+repair resized the driver of `_49984_/B`, which had read 323.3 ps in runs
+V and W, and routed its nets again. Of its own checks, the
+floorplan, layout-target, scan-shift and MBIST checks passed; the rest,
+the views and the views check were still running when this was written
+and were not read.
 
-Release 1.2 (4f48569, run U) passed sign-off on the machine that built it,
-but `make signoff` of that commit gives the same slew miss here (run V).
+Run X2 runs the same ECO stage, at the Makefile's default thread count,
+on run V's routed top (4f48569, built at the defaults, which failed the
+slew and the port skew): the repair chose the same cell, and the stage's
+own extraction read 264.2 ps at `_49984_/B`. Its top sign-off was still
+running when this was written.
+
+Release 1.2 (4f48569, run U) passed sign-off on the machine that built
+it, but `make signoff` of that commit here (run V) fails the slew at SS on
+`_49984_/B` and the port skew at FF on `feed_ftw_ready_reg` (47.7 ps).
 The rows below come from run U and its own checks unless a row names run
-W.
+X.
 
 ## Targets and results
 
@@ -49,19 +61,19 @@ sign-off's parasitics, unless the row names another run.
 | cells after synthesis | requirements: about 25,000 per partition and 18,000 of the top's own logic, about 118,000 in all; sign-off ceiling 50,000 / 78,000 | 29,867: **missed** | 39,785 of its own, 159,083 in all: **missed**, 35% over, since the projection unit alone is about 25,000 cells for 26 full-precision products a Gaussian at an initiation interval of four; within the ceilings |
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) |
 | utilization | 54% (partition) | 54.8% | 65.6% with the partitions |
-| setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps | +17.0 ps (SS, func and mbist) / +3.2 ps (shift, FF); every mode passes at SS, TT and FF |
+| setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps; run X: +25.1 / +7.1 ps | +17.0 ps (SS, func and mbist) / +3.2 ps (shift, FF); every mode passes at SS, TT and FF; run X: +12.8 / +7.6 ps |
 | flat timing across the hierarchy | 0 | -- | pass: setup +6.1 ps at SS in func and mbist, hold +4.8 ps in func and +4.6 ps in shift at FF |
-| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.8 ps, 72.1 ps, port skew 44.0 ps; run W: 493.8 ps, 67.2 ps, 44.6 ps |
+| clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.8 ps, 72.1 ps, port skew 44.0 ps; run X: 493.9 ps, 67.2 ps, 44.9 ps |
 | clock slew, every tree pin | 60 ps | own check 46.7 ps at SS (pass) | sign-off 38.5 ps at TT; own check 50.4 ps at SS on every tree pin, every mode (pass) |
-| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | **missed** in run W (and run V): 323.3 ps at `_49984_/B` at SS in every mode, listed in `signoff/pending`; run U had no pin over |
+| slew, capacitance, fanout | Liberty's and 0.32 ns | pass | pass; run X: worst slew 281.8 ps at `_49779_/B` at SS, every mode (runs V and W missed with 323.3 ps at `_49984_/B`) |
 | scan shift through every chain, final netlist | pass | pass (16 chains, 4,106 flops) | pass (84 chains with the partitions', 23,638 flops, 256 to 361 a chain) |
 | MBIST on all 28 SRAMs, final netlists | pass | -- | pass (5,120 enables on each SRAM, `mbist_done` after 5,126 cycles as the check counts, the first edge included) |
 | SLVT share | at most 32% | 0.1% | 0.3% (0.2% over both levels) |
 | layout targets: outlines, channels, pin sides, chains, layers | as specified | pass | pass |
-| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% |
+| IR drop | 0.3% partition, 2.1% top | 0.24% | 1.30% (run X too) |
 | DRC, LVS | clean | DRC 0, LVS pass | DRC 0, LVS pass |
 | power | -- | 38.75 mW on the workload | 186.72 mW on the workload (macros 173.39 mW, estimates) |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks); release bars pass (29 checks) | run U: **SIGNOFF PASS** (29 checks), release bars pass (30 checks); run W: **SIGNOFF FAIL** on slew at SS, listed in `signoff/pending` |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks); release bars pass (29 checks); run X: **SIGNOFF PASS** with `--record` (28 checks) | run U: **SIGNOFF PASS** (29 checks), release bars pass (30 checks); run X: **SIGNOFF PASS** with `--record` (29 checks), release bars not run |
 | idle and one-partition power ratios, with the feed-through carrying no traffic | 15% and 40% | -- | 8.4% and 31.7% of 70.18 mW full-load standard-cell power at TT, no SRAM enable in the three waiting partitions (pass); the feed-through at full traffic is 13.64 mW |
 | hand-off views agree with the routed netlist | 1% or 2 ps | -- | pass, 84 arcs at each of SS, TT and FF, within 1% or 2 ps |
 | feed-through's shares of the cycle at the abutment | neighbours at least 375 ps, block at most 563 ps | -- | pass at SS, TT and FF; least margin 101.4 ps (block's share to `fte_data` and `fte_valid` at SS, 461.6 ps) |
@@ -72,7 +84,7 @@ sign-off's parasitics, unless the row names another run.
 |---|---|---|---|---|
 | 1.0 | 71f15b3 | 0x01 | run N, full flow | 822010d: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
 | 1.1 | 3284928 | 0x02 | run N's databases and the ECO stages; run P from a clean checkout | 67d68f8: `make -j3 signoff-1.1 SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` |
-| 1.2 | 4f48569 | 0x02 with the port fixes | run U, full flow, one clean build | 4f48569: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` (here it gives the slew miss of run V) |
+| 1.2 | 4f48569 | 0x02 with the port fixes | run U, full flow, one clean build | 4f48569: `make -j3 signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 JOBS=8` (here it fails the slew at SS and the port skew at FF, run V) |
 
 Release 1.1 was a functional ECO on release 1.0's routed top with 25
 spare groups, and its partition is release 1.0's (`runs/release_1_1.rst`,
@@ -103,12 +115,12 @@ stage's rules were mended (`runs/release_1_2_run_t.rst`). Release 1.0 was run N,
 
 ## Open items
 
-- Slew at SS on `_49984_/B` is 323.3 ps against 320 ps (runs V and W). A
-  BUFx2 repair buffer at partition 3's `px_tdata[20]` drives it over
-  106 um; global route estimated 224 ps there, under its repair margin,
-  and the ECO stage's threshold swap of the driver left 323.3 ps. A
-  stronger driver or a buffer on the routed net, or a wider repair margin
-  at global route, is not built.
+- No build of main from an empty folder has run. Run X reran the top's
+  ECO stage onward on run W's databases (19a74bf), whose flow before that
+  stage is main's; run X2 did so on run V's (4f48569), whose global-route
+  stage lacks main's partition-output buffering step.
+- The ECO stage's slew repair reroutes with a full detailed-routing pass
+  over the die: 49 minutes at 8 threads for two nets (run X).
 - The cell count misses the requirements' sizes: 29,867 cells a partition
   against about 25,000, 39,785 of the top's own against 18,000, and
   159,083 in all against about 118,000 (35% over). The projection unit
