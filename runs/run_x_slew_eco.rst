@@ -123,6 +123,31 @@ Its detailed routing took 105 minutes at 4 threads, 8 of them stopped,
 and ended with no violation. Run X2's top sign-off was still running
 when this record was written.
 
+Run X's own checks, views and views check
+-----------------------------------------
+
+Every own check passed but flat timing: layout targets, scan shift at
+both levels, MBIST, power ratios (idle 8.4%, one partition 31.7% of
+70.21 mW), clock slew at both levels and the unknown-state run. The
+views check passed at SS, TT and FF (84 arcs within 1% or 2 ps) with the
+feed-through's shares. Flat timing, with both netlists and sign-off's
+parasitics, missed setup at SS in func and mbist mode::
+
+  mode   corner    setup WNS      setup TNS     hold WNS       hold TNS  unclocked
+  func   slow          -5.6          -64.6         16.1            0.0          0
+  func   fast         158.6            0.0          7.6            0.0          0
+  mbist  slow          -5.6          -64.6         16.1            0.0          0
+  flat_timing: FAIL, 2 of 6 sessions with a negative slack, an unclocked register or no result
+
+The worst path runs from the ``fte_ready`` input (375 ps after the mean
+clock arrival) through ``_53772_`` and three fanout buffers to
+``fte_data[167]_reg``. Sign-off, which times the partitions by their
+views, read +12.8 ps of setup on the same databases. The same check, run by hand
+(``sta -no_init -exit checks/flat_timing.tcl`` with run W's final netlists
+and sign-off parasitics), read -5.5 ps of setup (TNS 61.4 ps) at SS in
+func and mbist mode and +7.7 ps of hold at FF on run W's databases, so
+the miss comes before the slew repair.
+
 Layout
 ------
 
@@ -134,9 +159,9 @@ Open
 
 - Neither run is a build from an empty folder; no build of 8ec9797 from
   an empty folder has run.
-- Run X2's top sign-off, and run X's own checks from the power check on,
-  its views and its views check, were still running when this record was
-  written and were not read.
+- Run X's own flat-timing check fails (below), so run X's ``make
+  signoff`` exits with status 1.
+- Run X2's top sign-off was still running when this record was written.
 - The detailed router passes over the whole die for two changed nets:
   the repair costs 49 minutes at 8 threads and about 97 at 4, also when only
   one driver is resized.

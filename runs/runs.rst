@@ -530,7 +530,7 @@ routing, so they are not measured yet.
      - --
    * - :doc:`run_x_slew_eco`, run X (8ec9797, run W's routed database)
      - manuka_rast
-     - ECO stage with slew repair to GDS, SIGNOFF PASS with ``--record`` (29 checks); worst slew 281.8 ps at SS
+     - ECO stage with slew repair to GDS, SIGNOFF PASS with ``--record`` (29 checks); worst slew 281.8 ps at SS; own flat timing misses setup by 5.6 ps at SS
      - +12.8
      - 0
      - +7.6

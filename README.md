@@ -28,10 +28,11 @@ differs in the top's ECO stage alone, so make reran that stage, the
 final stage, GDS and sign-off at both levels, and no earlier stage. No
 build of main from an empty folder has run. The ECO stage's new slew
 repair resized the driver of `_49984_/B`, which had read 323.3 ps in runs
-V and W, and routed its nets again. Of its own checks, the
-floorplan, layout-target, scan-shift and MBIST checks passed; the rest,
-the views and the views check were still running when this was written
-and were not read.
+V and W, and routed its nets again. Every own check passes but flat
+timing, which misses setup by 5.6 ps at SS in func and mbist mode on the
+`fte_ready` input's paths to `fte_data[167]_reg` (sign-off, which times the
+partitions by their views, reads +12.8 ps); the views and their check
+pass. `make signoff` therefore exits with status 1 in run X.
 
 Run X2 runs the same ECO stage, at the Makefile's default thread count,
 on run V's routed top (4f48569, built at the defaults, which failed the
@@ -62,7 +63,7 @@ sign-off's parasitics, unless the row names another run.
 | outline, die-area goal | 2:1, 18,170 / 132,140 um2 | 95.310 x 190.620 um (18,168 um2) | 514.080 x 257.040 um (132,139 um2) |
 | utilization | 54% (partition) | 54.8% | 65.6% with the partitions |
 | setup / hold slack, sign-off | 0 | +22.3 / +7.6 ps; run X: +25.1 / +7.1 ps | +17.0 ps (SS, func and mbist) / +3.2 ps (shift, FF); every mode passes at SS, TT and FF; run X: +12.8 / +7.6 ps |
-| flat timing across the hierarchy | 0 | -- | pass: setup +6.1 ps at SS in func and mbist, hold +4.8 ps in func and +4.6 ps in shift at FF |
+| flat timing across the hierarchy | 0 | -- | pass: setup +6.1 ps at SS in func and mbist, hold +4.8 ps in func and +4.6 ps in shift at FF; run X: **missed**, setup -5.6 ps at SS in func and mbist (`fte_ready` to `fte_data[167]_reg`, 64.6 ps TNS), hold +7.6 ps at FF |
 | clock latency, skew, port skew | port skew 46.9 ps at the top | 271 ps, 20.1 ps, 11.2 ps | 494.8 ps, 72.1 ps, port skew 44.0 ps; run X: 493.9 ps, 67.2 ps, 44.9 ps |
 | clock slew, every tree pin | 60 ps | own check 46.7 ps at SS (pass) | sign-off 38.5 ps at TT; own check 50.4 ps at SS on every tree pin, every mode (pass) |
 | slew, capacitance, fanout | Liberty's and 0.32 ns | pass | pass; run X: worst slew 281.8 ps at `_49779_/B` at SS, every mode (runs V and W missed with 323.3 ps at `_49984_/B`) |
@@ -115,6 +116,15 @@ stage's rules were mended (`runs/release_1_2_run_t.rst`). Release 1.0 was run N,
 
 ## Open items
 
+- Flat timing, the project's own check across both netlists, misses
+  setup by 5.6 ps at SS in func and mbist mode in run X (TNS 64.6 ps; the
+  five worst endpoints that it reports are `fte_data` registers on the
+  `fte_ready` input's paths), where
+  sign-off reads +12.8 ps. The ECO stage keeps 10 ps of setup margin over
+  its own timing for these paths; run U's flat timing read +6.1 ps with
+  the same margin; run W's databases, before the slew repair, read
+  -5.5 ps (`runs/run_x_slew_eco.rst`). Not mended: a wider margin means rerunning the top's
+  ECO stage with its detailed routing, and sign-off.
 - No build of main from an empty folder has run. Run X reran the top's
   ECO stage onward on run W's databases (19a74bf), whose flow before that
   stage is main's; run X2 did so on run V's (4f48569), whose global-route
