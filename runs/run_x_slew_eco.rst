@@ -120,8 +120,24 @@ repair read 264.2 ps at ``_49984_/B`` on the routed wires::
   eco_slew: routed, setup 20.3 ps, hold 6.5 ps
 
 Its detailed routing took 105 minutes at 4 threads, 8 of them stopped,
-and ended with no violation. Run X2's top sign-off was still running
-when this record was written.
+and ended with no violation. Run X2's top sign-off (without
+``--record``, 4 jobs, 2 h 3 min, DRC the longest at 7,338 s) passed:
+
+=============================== ============================
+Item                            Run X2 (8ec9797 on run V)
+=============================== ============================
+top sign-off                    SIGNOFF PASS, 29 checks
+top worst slew at SS, every     289.3 ps at ``_49779_/B``
+mode (limit 320 ps)
+top setup / hold                +20.3 ps / +6.5 ps
+top port skew (limit 46.9 ps)   43.2 ps; 43.1 ps at FF on
+                                ``feed_ftw_ready_reg``
+top clock latency, skew         494.0 ps, 65.9 ps
+IR drop, power                  1.30%, 186.75 mW
+routed wire                     652,295 um
+=============================== ============================
+
+Run X2's own checks, views and views check were not run.
 
 Run X's own checks, views and views check
 -----------------------------------------
@@ -161,7 +177,7 @@ Open
   an empty folder has run.
 - Run X's own flat-timing check fails (below), so run X's ``make
   signoff`` exits with status 1.
-- Run X2's top sign-off was still running when this record was written.
+- Run X2's own checks, views and views check were not run.
 - The detailed router passes over the whole die for two changed nets:
   the repair costs 49 minutes at 8 threads and about 97 at 4, also when only
   one driver is resized.

@@ -539,6 +539,17 @@ routing, so they are not measured yet.
      - 39,785 synthesized
      - --
      - 65.6%
+   * - :doc:`run_x_slew_eco`, run X2 (8ec9797 at the default threads, run V's routed database)
+     - manuka_rast
+     - ECO stage with slew repair to GDS, SIGNOFF PASS (29 checks); worst slew 289.3 ps at SS; own checks not run
+     - +20.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 39,785 synthesized
+     - --
+     - 65.6%
 
 The analyses of release 1.0's and release 1.1's databases for the
 planning of release 1.2, which built nothing, are in

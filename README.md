@@ -37,8 +37,9 @@ pass. `make signoff` therefore exits with status 1 in run X.
 Run X2 runs the same ECO stage, at the Makefile's default thread count,
 on run V's routed top (4f48569, built at the defaults, which failed the
 slew and the port skew): the repair chose the same cell, and the stage's
-own extraction read 264.2 ps at `_49984_/B`. Its top sign-off was still
-running when this was written.
+own extraction read 264.2 ps at `_49984_/B`. Its top sign-off passed
+(SIGNOFF PASS, 29 checks): worst slew 289.3 ps at SS, setup +20.3 ps,
+hold +6.5 ps, port skew 43.2 ps. Its own checks were not run.
 
 Release 1.2 (4f48569, run U) passed sign-off on the machine that built
 it, but `make signoff` of that commit here (run V) fails the slew at SS on
